@@ -82,3 +82,8 @@ min = 100
 [[goal]]
 figure = "bench_flit_rate_pct"
 min = 100
+
+# rev A tile outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 66000

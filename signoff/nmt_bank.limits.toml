@@ -30,3 +30,8 @@ min = 100
 [[goal]]
 figure = "bench_bank_latency_cycles"
 max = 7
+
+# outline at 53% utilization, no looser than 52.5%
+[[goal]]
+figure = "die_area_um2"
+max = 9420

@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.1]
+
+# rev A outline at 50% utilization, no looser than 49.5%
+[[goal]]
+figure = "die_area_um2"
+max = 8350
