@@ -99,6 +99,9 @@ class Tile:
         if "nmt_bank" in levels:
             self.bank_height = self.size(plan, build, "nmt_bank", self.bank_width,
                                          plan["nmt_bank"]["utilization"])
+            self.bank_height = self.routed_size(plan, "nmt_bank", "base", self.bank_width,
+                                                plan["nmt_bank"]["utilization"], self.hstep,
+                                                self.bank_height)
         if "nmt_msg_engine" in levels:
             engine = plan["nmt_msg_engine"]
             # Upright SRAMs nearly span the engine's core, so rev B, the lower outline, is one SRAM
@@ -115,6 +118,16 @@ class Tile:
                       f" {fmt(self.engine_height_b)} um")
             self.engine_height_a = self.size(plan, build, "nmt_msg_engine", self.engine_width,
                                              engine["utilization"])
+            # Once routed, each revision's height comes from its routed area, on the row grid,
+            # since the 0.54 um step alone moves the engine's utilization by 0.7 points.
+            self.engine_height_a = self.routed_size(plan, "nmt_msg_engine", "base", self.engine_width,
+                                                    engine["utilization"], self.row, self.engine_height_a)
+            self.engine_height_b = self.routed_size(plan, "nmt_msg_engine", "revb", self.engine_width,
+                                                    engine["utilization_revb"], self.row, self.engine_height_b)
+            least = snap_up(sram_height + engine["sram_channel_um"] + 2 * self.margin, self.row)
+            if self.engine_height_b < least:
+                sys.exit(f"floorplan.py: rev B's engine of {fmt(self.engine_height_b)} um has no room for an"
+                         f" SRAM and its channel ({fmt(least)} um)")
             self.strip = round(self.engine_height_a - self.engine_height_b, 6)
             self.engine_height = self.engine_height_b if variant == "revb" else self.engine_height_a
         if self.bank_height is not None and self.engine_height_a is not None:
@@ -189,6 +202,21 @@ class Tile:
                   f" (+{settings['repair_growth']:.0%}); macros {figures['macro_area_um2']:.1f};"
                   f" at {utilization:.0%} the core needs {core_area:.1f} um2, so the outline is"
                   f" {fmt(width)} x {fmt(height)} um")
+        return height
+
+
+    def routed_size(self, plan, level, variant, width, utilization, step, estimate):
+        """Height from the cell area of the level's last routed layout, where the plan gives it."""
+        routed = plan[level].get("routed_area_um2", {}).get(variant)
+        if routed is None:
+            return estimate
+        core_width = width - 2 * self.margin
+        height = snap_near(routed / utilization / core_width + 2 * self.margin, step)
+        reached = routed / (core_width * (height - 2 * self.margin))
+        self.figures.setdefault(level, {})[f"routed_area_um2_{variant}"] = routed
+        self.note(f"{level} {variant}: the routed layout has {routed:.1f} um2 of cells and macros; at"
+                  f" {utilization:.0%} the outline is {fmt(width)} x {fmt(height)} um, which that area"
+                  f" fills to {reached:.1%} (the estimate above gave {fmt(estimate)} um)")
         return height
 
 
