@@ -1,14 +1,15 @@
 Floorplan
 =========
 
-The tile is a rectangle of 324.0 by 203.58 um in rev A, long side east-west.
+The tile is a rectangle of 324.0 by 201.69 um in rev A, long side east-west.
 Four banks stand in a row along the south edge, above a band of top-level rows,
 and the message engine lies along the north edge, east of a column of top-level
 rows at the west end. The spine of top-level logic lies between the banks and
-the engine. Rev B is the same tile with a strip of 3.78 um taken off the north
+the engine. Rev B is the same tile with a strip of 3.51 um taken off the north
 edge, all of it from the engine. The numbers below come from
-``flow/floorplan.py``, which sizes every outline from the level's synthesized
-area and writes the Tcl that places macros and pins by querying the design.
+``flow/floorplan.py``, which sizes every outline from the level's routed area
+(from its synthesized area before the first route) and writes the Tcl that
+places macros and pins by querying the design.
 
 .. figure:: ../runs/pictures/gunwale_nmt_base_route.png
    :width: 100%
@@ -19,57 +20,67 @@ area and writes the Tcl that places macros and pins by querying the design.
 Outline sizing
 --------------
 
-An outline follows from the placed area that the level will need, not from its
-synthesized area. The scan swap turns each flop into a scan flop that is
-0.0729 um² larger (``SDFHx1`` against ``DFFHQNx1``). Buffers, sizing, the clock
-tree and hold repair add a share of the scan netlist that was measured after the
-clock tree: 10.7% in the bank and 24.4% in the engine, where most of the growth
-is hold buffers on direct scan hops and on the SRAM inputs. The outlines allow
-13% and 25%. The core then holds the placed cells and the macros at the level's
-target utilization, and the core margin is 0.54 um on every side.
+Each partition's core holds its routed cells and macros at the level's target
+utilization, and the core margin is 0.54 um on every side. The routed area is
+taken from the level's last routed layout (runs r35, r36 and r37 in the run
+table) and entered in ``flow/floorplan.toml``. Before a level is first routed,
+the generator estimates that area from the synthesized netlist instead: each
+flop grows by 0.0729 um² in the scan swap (``SDFHx1`` against ``DFFHQNx1``), and
+the tree, sizing and hold repair add 13% in the bank and 25% in the engine. That
+estimate gave outlines 2.7 um too tall for the bank and 0.8 um too low for the
+engine, so it now serves only the first layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - nmt_bank
-     - nmt_msg_engine
-   * - Synthesized logic area (um²)
-     - 2969.8
-     - 1736.3
-   * - Flops
-     - 5608
-     - 3653
-   * - After the scan swap (um²)
-     - 3378.6
-     - 2002.6
-   * - Placed, with the tree and hold repair (um²)
-     - 3817.8 (+13%)
-     - 2503.3 (+25%)
+     - nmt_msg_engine rev A
+     - nmt_msg_engine rev B
+   * - Routed cells and macros (um²)
+     - 4828.2
+     - 4001.4
+     - 4006.2
    * - Macros (um²)
      - 1100.8 (4 x 128x64)
      - 1375.9 (6 x 64x64)
+     - 1375.9 (6 x 64x64)
    * - Target utilization
      - 53%
-     - 50% (55% in rev B)
+     - 50%
+     - 55%
    * - Core area needed (um²)
-     - 9280.3
-     - 7758.5 (7053.2 in rev B)
+     - 9109.8
+     - 8002.8
+     - 7284.0
    * - Outline (um)
-     - 77.76 x 122.58
-     - 205.2 x 39.42 (35.64 in rev B)
+     - 77.76 x 119.88
+     - 205.2 x 40.23
+     - 205.2 x 36.72
+   * - Utilization of that area
+     - 53.0%
+     - 50.1%
+     - 55.1%
 
 A bank's width is a quarter of the tile's width less three channels of
 4.32 um, rounded down to 0.432 um, a common multiple of the site (0.054 um) and
 of the M4 and M5 track pitch (0.048 um). Its height is the core area over the
-core width, rounded up to two rows (0.54 um).
+core width, rounded to two rows (0.54 um).
 
 The engine's SRAMs stand upright and are 28 um tall, so the engine can be no
 lower than an SRAM, a channel of 6.48 um above the SRAMs for the wires that
-cross them, and the margins: 35.64 um. Rev B, the lower outline, takes exactly
-that height, and its core area at 55% gives the width of 205.2 um. Rev A keeps
-the width, and its core area at 50% gives 39.42 um. The strip is the
-difference, 3.78 um, which is 1.9% of the tile's area.
+cross them, and the margins: 35.64 um. That least height and the estimated area
+at 55% set the engine's width of 205.2 um. Each revision's height is then its
+core area over that width, rounded to one row (0.27 um), because a step of two
+rows moves the engine's utilization by 0.7 points: 40.23 um in rev A and
+36.72 um in rev B, which leaves rev B a channel of 7.56 um above its SRAMs.
+
+The rev B strip is the difference of the two heights, 3.51 um. It is 1.7% of
+the rev A tile's area (1,137 um² of 65,347 um²). Across the tile's width the
+strip takes 205.2 um of engine rows, the top of the link column west of the
+engine (17.28 um wide) and the top of the corner east of it (101.52 um wide).
+The strip of rows along the north edge of that corner, which holds the core
+ports' buffers, moves south with the edge and stays 3.24 um tall.
 
 The tile's height is the south band, the bank row, the spine and the engine
 stacked. The band is 3.24 um tall. The spine is planned at 38 um, set by the
@@ -78,10 +89,10 @@ top has only M7, which runs north-south, so every east-west crossbar wire runs
 in the spine on M2, M4 and M6. A spine of 25 um left the global route with over
 59,000 tracks of overflow in its middle. The engine's origin is rounded up to
 0.192 um, a common multiple of the M4 and M6 pitches, so that its pins lie on
-the top's tracks, which makes the spine 38.148 um. The tile's width was chosen
-so that this stack gives the planned aspect of 1.6: with the areas above, the
-generator solves for 324.261 um, and the tile takes 324.0 um, the nearest
-multiple of 0.432 um below (aspect 1.59).
+the top's tracks, which makes the spine 38.16 um. The tile is 324.0 um wide,
+the nearest multiple of 0.432 um below the width at which this stack gives the
+planned aspect of 1.6 (325.1 um), and 201.69 um tall in rev A (aspect 1.61)
+and 198.18 um in rev B.
 
 Placement in the tile
 ---------------------
@@ -94,10 +105,10 @@ Placement in the tile
      - Size (um)
    * - ``u_bank0`` to ``u_bank3``
      - x = 0, 82.08, 164.16, 246.24; y = 3.24
-     - 77.76 x 122.58
+     - 77.76 x 119.88
    * - ``u_msg``
-     - 17.28, 163.968
-     - 205.2 x 39.42 (35.64 in rev B)
+     - 17.28, 161.28
+     - 205.2 x 40.23 (36.72 in rev B)
 
 The channels between banks are 4.32 um wide, within the specification's
 12 um. The middle channel carries the clocks, the resets and the engine's and
@@ -152,7 +163,7 @@ Pins
      - west
      - M4 and M6 in turn
      - router links, from 0.3 um above the engine's south edge to 0.3 um below
-       the northmost 5% of rev A (164.268 to 193.101 um)
+       the northmost 5% of rev A (161.58 to 191.305 um)
    * - top
      - north
      - M7
@@ -215,7 +226,7 @@ gate is hung two buffer levels nearer the root, so that the SRAM, which needs
 
 At the top, ``clk_core`` enters at the centre of the south edge and climbs the
 middle channel to the spine. The four gates that clock the banks stand together
-at the spine's centre (162.0, 144.9 um), the root of their branches. The tree
+at the spine's centre (162.0, 142.2 um), the root of their branches. The tree
 counts each partition's clock pin with the insertion delay of its timing view,
 and may spend up to 60 ps of skew on paths that need it, within 80 ps in all.
 A partition whose registers, at its pin's arrival plus that delay, still come

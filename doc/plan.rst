@@ -454,7 +454,7 @@ a row along the south edge, above a band of top-level rows, and the engine lies
 along the north edge, east of a column of top-level rows at the west end. The
 spine of top-level logic lies between the banks and the engine. The corner east
 of the engine has no rows but a strip along the north edge. The outlines are
-computed by ``flow/floorplan.py`` from each level's synthesized area and
+computed by ``flow/floorplan.py`` from each level's routed area and
 written out with the Tcl that places macros and pins. Every figure is listed
 in Floorplan, and the derivation is summarized here.
 
@@ -465,10 +465,10 @@ in Floorplan, and the derivation is summarized here.
      - Rev A
      - Rev B
    * - Tile (um)
-     - 324.0 x 203.58 (aspect 1.59)
-     - 324.0 x 199.8 (aspect 1.62)
+     - 324.0 x 201.69 (aspect 1.61)
+     - 324.0 x 198.18 (aspect 1.63)
    * - ``nmt_bank`` outline (um), four in a row at y = 3.24
-     - 77.76 x 122.58
+     - 77.76 x 119.88
      - same
    * - Channels between banks (um)
      - 4.32, 4.32, 4.32
@@ -477,14 +477,14 @@ in Floorplan, and the derivation is summarized here.
      - 3.24
      - same
    * - Spine (um)
-     - 38.148
+     - 38.16
      - same
    * - Link column of top rows, west of the engine (um)
      - 17.28
      - same
-   * - ``nmt_msg_engine`` outline (um), at (17.28, 163.968)
-     - 205.2 x 39.42
-     - 205.2 x 35.64
+   * - ``nmt_msg_engine`` outline (um), at (17.28, 161.28)
+     - 205.2 x 40.23
+     - 205.2 x 36.72
    * - Corner east of the engine (um)
      - 101.52 wide, rows only in a strip of 3.24 along the north edge
      - same
@@ -514,14 +514,14 @@ for the 64x64 SRAM, with every signal pin on one long edge on M4.
      - 6 in the engine
      - 1,404.5
 
-The 22 SRAMs cover 5,898.8 um², 8.9% of the rev A tile (65,959.9 um²). Every
+The 22 SRAMs cover 5,898.8 um², 9.0% of the rev A tile (65,347.6 um²). Every
 SRAM stands upright. In a bank they stand in two columns of two at the south
 corners, the west column mirrored, so that every pin edge faces the logic
-between the columns. They take 2 x 33.6 = 67.2 um of the bank's 122.58 um
+between the columns. They take 2 x 33.6 = 67.2 um of the bank's 119.88 um
 height and 2 x 8.36 = 16.72 um of its 77.76 um width. The engine's six stand
 along its south margin in three back-to-back pairs, one queue a pair, centred
-at 25%, 52% and 80% of its width, with a channel of 6.48 um above them for the
-wires that cross the pairs. Every SRAM is placed so that the M5 tracks pass at
+at 25%, 52% and 80% of its width, with a channel of at least 6.48 um above them
+for the wires that cross the pairs. Every SRAM is placed so that the M5 tracks pass at
 least 0.006 um beside its M4 pins, because a via dropped on a pin meets the
 SRAM's own M4 supply bar (Partitions routed, r21).
 
@@ -535,68 +535,72 @@ and Partitions routed, r22 to r24). The design review records the change.
 Outlines
 ~~~~~~~~
 
-An outline is sized from the area that the level will have after placement,
-not from its synthesized area. The scan swap adds 0.0729 um² per flop. Buffers,
-sizing, the clock tree and hold repair add a share of the scan netlist that was
-measured after the clock tree (10.7% in the bank and 24.4% in the engine, whose
-852 SRAM inputs each need about 50 ps of hold), and the outlines allow 13% and
-25% (Outlines from the growth measured after the clock tree, r16 to r18). The
-core holds the placed cells and the SRAMs at the level's utilization target,
-with a 0.54 um margin on each side.
+Each partition's core holds the level's routed cells and SRAMs at its
+utilization target, with a 0.54 um margin on each side. The routed area is the
+cell and macro area of the level's last routed layout (r35 to r37), as
+``flow/floorplan.toml`` records it. Before a first route the generator has only
+an estimate: the synthesized logic, 0.0729 um² more per flop for the scan swap,
+and 13% (bank) or 25% (engine) for buffers, sizing, the clock tree and hold
+repair, measured after the clock tree (Outlines from the growth measured after
+the clock tree, r16 to r18). Routed at outlines from that estimate, the bank
+filled 51.8% and the engine 51.1% (56.8% in rev B), outside the 0.5 points that
+the utilization check allows, so the outlines now follow the routed area.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - ``nmt_bank``
-     - ``nmt_msg_engine``
-   * - Synthesized logic (um²), flops
-     - 2,969.8, 5,608
-     - 1,736.3, 3,653
-   * - After the scan swap (um²)
-     - 2,969.8 + 5,608 x 0.0729 = 3,378.6
-     - 1,736.3 + 3,653 x 0.0729 = 2,002.6
-   * - Placed (um²)
-     - 3,378.6 x 1.13 = 3,817.8
-     - 2,002.6 x 1.25 = 2,503.3
+     - ``nmt_msg_engine`` rev A
+     - ``nmt_msg_engine`` rev B
+   * - Routed cells and SRAMs (um²)
+     - 4,828.2 (r35)
+     - 4,001.4 (r36)
+     - 4,006.2 (r37)
    * - Utilization target
      - 53%
-     - 50% (55% in rev B)
+     - 50%
+     - 55%
    * - Core area (um²)
-     - (3,817.8 + 1,100.8) / 0.53 = 9,280.3
-     - (2,503.3 + 1,375.9) / 0.50 = 7,758.5 (7,053.2 at 55%)
-   * - Outline (um)
-     - 77.76 x 122.58
-     - 205.2 x 39.42 (35.64 in rev B)
-   * - Utilization, routed (r25, r26, r27)
-     - 51.8%
-     - 50.8% (56.4% in rev B)
-
-The macro areas in the derivation (1,100.8 and 1,375.9 um²) are synthesis's
-Liberty areas (275.2 and 229.3 um² per SRAM), 2% under the abstracts'
-outlines. The utilization measured on the placed layout is therefore the figure
-that the floorplan check holds, within 3 points of the target.
+     - 4,828.2 / 0.53 = 9,109.8
+     - 4,001.4 / 0.50 = 8,002.8
+     - 4,006.2 / 0.55 = 7,284.0
+   * - Core height over the core width (um)
+     - 9,109.8 / 76.68 = 118.80
+     - 8,002.8 / 204.12 = 39.21
+     - 7,284.0 / 204.12 = 35.69
+   * - Outline (um), margins added and rounded
+     - 77.76 x 119.88
+     - 205.2 x 40.23
+     - 205.2 x 36.72
+   * - Utilization of the outline at that area
+     - 53.0%
+     - 50.1%
+     - 55.1%
 
 Widths are rounded to 0.432 um (a multiple of the 0.054 um site and of the
-0.048 um M4 and M5 pitch) and heights up to two rows (0.54 um). A bank's width
-is a quarter of the tile's width less three channels, (324.0 - 3 x 4.32) / 4 =
-77.76 um, and its height is its core area over its core width.
+0.048 um M4 and M5 pitch). A bank's width is a quarter of the tile's width less
+three channels, (324.0 - 3 x 4.32) / 4 = 77.76 um, and its height is rounded to
+two rows (0.54 um). The engine's heights are rounded to one row (0.27 um),
+because a step of two rows moves its utilization by 0.7 points.
 
-The engine can be no lower than an SRAM, the channel above the pairs and the
-margins, 28.0 + 6.48 + 2 x 0.54 = 35.56 um, which rounds up to 35.64 um. Rev B
-takes exactly that height, and its core area at 55% gives the width of
-205.2 um. Rev A keeps the width, and its core area at 50% gives 39.42 um.
+The engine's width comes from its lowest outline. It can be no lower than an
+SRAM, the channel above the pairs and the margins, 28.0 + 6.48 + 2 x 0.54 =
+35.56 um, or 35.64 um in rows, and the estimated area at 55% at that height
+gives the width of 205.2 um. Both revisions keep that width. At the routed area
+rev B is 36.72 um tall, which leaves a channel of 7.56 um above the SRAMs.
 
-The tile's height is the stack of the south band, a bank, the spine, the engine
-and the 0.192 um above the engine through which the core port pins reach down:
-3.24 + 122.58 + 38.148 + 39.42 + 0.192 = 203.58 um. The spine is planned at
-38 um for the crossbar's east-west wires, not for its cells. Over the
-partitions the top has only M7, which runs north-south, so every east-west
-crossbar wire runs in the spine on M2, M4 and M6, and a spine of 25 um left
-59,037 tracks of global route overflow (Top routed, r29). The engine's origin
-is rounded up to 0.192 um (a multiple of the M4 and M6 pitches), which makes
-the spine 38.148 um. The tile width for an aspect of 1.6 solves to 324.261 um,
-and the tile takes 324.0 um, the nearest multiple of 0.432 um below.
+The tile's height is the stack of the south band, a bank, the spine and the
+engine, rounded up to a row of the top: 3.24 + 119.88 + 38.16 + 40.23 =
+201.51 um, so 201.69 um, and the core port pins reach down the last 0.18 um to
+the engine. The spine is planned at 38 um for the crossbar's east-west wires,
+not for its cells. Over the partitions the top has only M7, which runs
+north-south, so every east-west crossbar wire runs in the spine on M2, M4 and
+M6, and a spine of 25 um left 59,037 tracks of global route overflow (Top
+routed, r29). The engine's origin is rounded up to 0.192 um (a multiple of the
+M4 and M6 pitches), which makes the spine 38.16 um. The tile width for an
+aspect of 1.6 solves to 325.1 um, and the tile takes 324.0 um, the nearest
+multiple of 0.432 um below.
 
 The top's own rows lie in the spine, the channels, the south band, the link
 column and the corner's north strip. The band holds the buffers of the south
@@ -609,15 +613,17 @@ corner, and the global route overflowed by 100,611 tracks (Top routed, r28).
 Rev B strip
 ~~~~~~~~~~~
 
-Rev B removes a strip of 3.78 um from the full north edge. Its height comes
-from the engine alone, whose outline drops from 39.42 to 35.64 um with its
-cells unchanged, so its utilization rises from 50% to 55%. Beside the engine
-the strip crosses the top of the link column, above the link pins, and the
-corner, whose strip of rows moves down with the edge. The strip is
-324.0 x 3.78 = 1,224.7 um², 1.9% of the rev A tile, against the specification's
-figure of about 2%. The south edge stays at y = 0, the west and south pins keep
-their exact places, and the north pins move down with the edge in the same
-order.
+Rev B removes a strip of 3.51 um from the full north edge. Its height comes
+from the engine alone: at the same width and with its cells unchanged, the
+engine is 40.23 um tall at 50% in rev A and 36.72 um at 55% in rev B, and the
+strip is the difference. It is 324.0 x 3.51 = 1,137.2 um², 1.7% of the rev A
+tile (65,347.6 um²), against the specification's figure of about 2%. Across
+the tile's width the strip takes 205.2 um of the engine, the top 3.51 um of the
+link column west of it (17.28 um wide, above the link pins) and the top of the
+corner east of it (101.52 um wide). The strip of rows that holds the core
+ports' buffers in that corner moves south with the north edge and stays
+3.24 um tall. The south edge stays at y = 0, the west and south pins keep their
+exact places, and the north pins move down with the edge in the same order.
 
 Layers and pins
 ~~~~~~~~~~~~~~~
@@ -721,7 +727,7 @@ Clocking
 
 ``clk_core`` enters at the centre of the south edge and climbs the middle
 channel to the spine. Four root clock gates (``nmt_bank_clock``, one per bank)
-stand together at the spine's centre (162.0, 144.9 um), the root of their
+stand together at the spine's centre (162.0, 142.2 um), the root of their
 branches, each driving one bank's clock pin. A gate's enable is a register in
 the spine beside it. It is set in the cycle in which the arbiter grants the
 bank, so that the bank has an edge while the delivery register presents the
@@ -830,25 +836,25 @@ Sizes and margins
      - ``busy`` covers the response FIFO, so the hold only bridges the bank's
        first edges
    * - Bank utilization
-     - 53% target, 51.8% routed (r25)
-     - 1.2 points under the target, within the floorplan check's 3 points
+     - 53% target, outline from the routed area of r35
+     - 0.5 points, held by the utilization check on the routed layout
    * - Engine utilization
-     - 50% (55% rev B) target, 50.8% (56.4%) routed (r26, r27)
-     - 0.8 (1.4) points over the target, within the floorplan check's 3 points
+     - 50% (55% rev B) target, outlines from the routed areas of r36 and r37
+     - 0.5 points, held by the utilization check on the routed layout
    * - Engine height
-     - 28.0 um SRAM, 6.48 um channel and two 0.54 um margins, rounded to
-       35.64 um in rev B, 39.42 um in rev A at 50%
-     - none in rev B, which takes exactly that height
+     - 40.23 um in rev A at 50%, 36.72 um in rev B at 55%, at least 35.64 um
+       for an SRAM, a 6.48 um channel and the margins
+     - 1.08 um of channel above the SRAMs in rev B
    * - Spine
-     - 38 um for the crossbar's east-west wires, 38.148 um on the engine's
+     - 38 um for the crossbar's east-west wires, 38.16 um on the engine's
        0.192 um origin grid
      - 254 tracks of global route overflow left in rev A, no router marker
        (Top routed)
    * - Rev B strip
-     - 39.42 - 35.64 = 3.78 um, 1.9% of the tile
+     - 40.23 - 36.72 = 3.51 um, 1.7% of the tile
      - against about 2% in the specification
    * - Link pins
-     - 164.268 to 193.101 um, 0.3 um inside the engine's south edge and the
+     - 161.58 to 191.305 um, 0.3 um inside the engine's south edge and the
        northmost 5% of rev A
      - 0.3 um at each end
    * - Channels
