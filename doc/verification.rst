@@ -337,6 +337,54 @@ against answers worked by hand from the specification, checks that a model with
 signed and unsigned minimum swapped fails them, and replays the case records.
 ``make tests/cases/top_directed.hex`` runs it and writes the file again.
 
+Model checking
+--------------
+
+The message protocol and the bank pipeline also have Murphi models
+(``murphi/``), which ``make model`` runs outside CI. Their sizes, checks and
+broken copies are listed in the specification under Model checking. The models
+were written after the RTL that they describe, once the RTL was frozen, so they
+check the design as built and did not shape it. No RTL change followed from
+them. Every rule that the specification lists as decided from a broken copy
+was already in the RTL or in the interface specification. Each counterexample
+is written out as a bench sequence in the counterexamples of the Murphi models.
+
+Both models are cut down to run within five minutes. A fault in what they
+leave out is found only by the benches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Left out
+   * - Message protocol
+     - Cycle timing. Events are ordered but not timed, and the 32-cycle credit
+       wait and the 8-cycle release skew are scaled to 3 and 2 steps.
+       Loads and stores, which move like line reads and adds.
+       Requests in the other direction, from the owner tile to the requesting
+       tile. The requesting tile's own banks, the core-port response arbiter,
+       the owner map and the registers.
+       Error responses, and the data of the owner's local requests.
+       Queues and buffers deeper than two flits, and more than two tags a port
+       (256 in the RTL), with at most three outstanding at once.
+       More than one word, and more than two values of it. A line response
+       carries that one word.
+       The owner's bank pipeline. The model's bank executes one operation at
+       a time, with one queue entry and one response FIFO entry. The owner's
+       own core port issues only adds, one between two remote completions.
+       Resets other than a core reset of the requesting tile with its router
+       port, which comes only while remote traffic is quiet.
+   * - Bank pipeline
+     - Minimum, maximum, swap and compare-and-swap, which write like an add,
+       and fences and reserved operations. Adds of any operand but 1.
+       Reset, scan, and the error, source and context fields.
+       A request queue deeper than three entries (24 in the RTL).
+       Lanes wider than two bits, more than two rows of two words, lines of
+       more than two words (four in the RTL), and more than three requests a
+       run (four with one row). Every run starts from a zeroed memory.
+       Requesters other than the top's one delivery register, which may be
+       granted a request in any cycle in which it is empty or being taken.
+
 Running
 -------
 
