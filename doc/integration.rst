@@ -2,18 +2,399 @@ Integration notes
 =================
 
 Gunwale-NMT is placed once in each tile, with its north edge against the core
-complex and its west edge against the mesh router. Its ports and registers are
-stated in the interface specification. The tile around it must keep the rules
-below.
+complex and its west edge against the mesh router. It is delivered in two
+revisions from the same RTL and constraints. Rev A keeps the base outline. Rev
+B gives a strip of the north edge, all of it from the message engine, to the
+grown core complex, whose floorplan is approved only after its own trial
+closes. The ports and registers are stated in the interface specification.
+The tile around the block must keep the rules below.
 
-Core reset and the router port
-------------------------------
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rev A (``base``)
+     - Rev B (``revb``)
+   * - Tile outline (um)
+     - 324.0 x 201.69
+     - 324.0 x 198.18
+   * - ``nmt_bank`` outline (um), four at y = 3.24
+     - 77.76 x 119.88
+     - the same layout
+   * - ``nmt_msg_engine`` outline (um), at (17.28, 161.28)
+     - 205.2 x 40.23
+     - 205.2 x 36.72
+   * - North edge
+     - y = 201.69 um
+     - y = 198.18 um, 3.51 um lower
+
+The south edge stays at y = 0 and the west edge at x = 0 in both revisions.
+The derivation of every outline is in Floorplan, Outline sizing.
+
+The routed layouts measured so far (runs r35 to r44) were built on the
+previous outlines, a tile of 324.0 x 203.58 um in rev A and 324.0 x 199.8 um in
+rev B. Every figure below that names one of those runs was measured there, and
+will be measured again on the outlines above.
+
+Views
+-----
+
+``make handoff`` builds the hand-off views into ``build/handoff/`` from the
+routed layouts after their ECO rounds. The views are built for five layouts:
+``gunwale_nmt`` rev A and rev B, ``nmt_bank`` (one layout for both revisions),
+and ``nmt_msg_engine`` rev A and rev B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - How it is written
+   * - GDS
+     - The merged layout, with the standard cells and, at the top, the
+       partitions streamed in
+     - the GDS merge of the layout flow
+   * - LEF
+     - Abstract with the outline, the signal and supply pins and the
+       obstructions
+     - from the routed database
+   * - Liberty
+     - Timing model at SS, TT and FF
+     - one corner per session, on the routed database and its parasitics
+   * - Verilog
+     - The routed netlist, once with supply pins and once without
+     - from the routed database
+   * - SPEF
+     - Parasitics of the routed nets, one file per corner
+     - extraction of the routed database
+   * - SDC
+     - Constraints of mode ``func`` and of mode ``shift``
+     - written by the place-and-route program with the constraints of that
+       mode read
+   * - Pin order
+     - One file per edge, each pin with its layer, position and place in the
+       order
+     - from the routed database
+
+The register files inside the partitions have no layout in the PDK. The GDS
+places each as an empty cell of the macro's name (``fakeregfile_128x64``,
+``fakeregfile_64x64``), which the chip's own macro layout must fill.
+
+Pin placement
+-------------
+
+The pins of every level are placed by rule when the floorplan is generated.
+The top's pins are placed in a fixed order. The partitions' link pins follow
+the same order, and their other pins are placed by the pin placer within the
+regions below. The tables give the rule for each group of ports. The position
+and order of every pin are in the pin-order files.
+
+Within a group placed in order, the ports are sorted by name with bit indices
+in numeric order (for example ``ahb_haddr[2]`` before ``ahb_haddr[10]``), or
+for scan chains in chain order with ``scan_in`` and ``scan_out`` of each chain
+side by side. They are spread evenly over the free tracks of their span, from
+south to north on the west edge and from west to east on the north and south
+edges.
+
+Top level
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span (um)
+     - Order
+   * - west
+     - ``link_*``
+     - 520
+     - M4 and M6
+     - y = 161.58 to 191.305
+     - from ``link_req_in_credit`` to ``link_rsp_out_valid``, the even places
+       of the sorted list on M4 and the odd places on M6
+   * - north
+     - ``core0_*``
+     - 195
+     - M7
+     - x = 2.0 to 160.0
+     - from ``core0_req_addr[0]`` to ``core0_rsp_valid``
+   * - north
+     - ``core1_*``
+     - 195
+     - M7
+     - x = 164.0 to 322.0
+     - from ``core1_req_addr[0]`` to ``core1_rsp_valid``
+   * - south
+     - ``clk_core``, ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``
+     - 4
+     - M7
+     - x = 159.0 to 165.0
+     - as listed
+   * - south
+     - scan chains 15:0
+     - 32
+     - M7
+     - x = 32.88 to 44.88, under ``u_bank0``
+     - chain order
+   * - south
+     - scan chains 31:16
+     - 32
+     - M7
+     - x = 114.96 to 126.96, under ``u_bank1``
+     - chain order
+   * - south
+     - scan chains 47:32
+     - 32
+     - M7
+     - x = 197.04 to 209.04, under ``u_bank2``
+     - chain order
+   * - south
+     - scan chains 63:48
+     - 32
+     - M7
+     - x = 279.12 to 291.12, under ``u_bank3``
+     - chain order
+   * - south
+     - scan chains 89:64
+     - 52
+     - M7
+     - x = 146.0 to 158.0 and 166.0 to 178.0, beside the clocks
+     - chain order, chains 64 to 76 west of the clocks and 77 to 89 east
+   * - south
+     - ``ahb_*``, ``irq``, ``scan_en``, ``test_mode``
+     - 109
+     - M7
+     - x = 2.0 to 322.0, 1 um clear of the spans above
+     - from ``ahb_haddr[0]`` to ``test_mode``
+   * - east
+     - none
+     -
+     -
+     -
+     -
+
+The north pins are 0.032 um wide and 0.18 um deep, so they reach down to the
+engine's north edge. The other pins have the least size of their layer.
+
+The west and south pins are identical in both revisions and lie below
+y = 191.605 um, clear of the northmost 5% of rev A. The north pins keep their
+x positions and order and move down with the edge by 3.51 um in rev B. The
+floorplan check (``make check-revb_pins``) compares the two revisions on these
+rules. It has run on the placed tops only, and the routed tops are not yet
+compared.
+
+Partitions
+~~~~~~~~~~
+
+Positions are in the partition's own coordinates. The ``nmt_msg_engine``
+positions hold for both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Ports
+     - Layer
+     - Span (um)
+     - Order
+   * - ``nmt_bank``
+     - north
+     - every port but the scan ports
+     - M5
+     - the whole edge
+     - chosen by the pin placer
+   * - ``nmt_bank``
+     - south
+     - ``scan_in*``, ``scan_out*``
+     - M5
+     - x = 32.88 to 44.88
+     - chosen by the pin placer
+   * - ``nmt_msg_engine``
+     - west
+     - ``link_*``
+     - M4 and M6
+     - y = 0.3 to 30.025 (161.58 to 191.305 in the tile)
+     - as at the top
+   * - ``nmt_msg_engine``
+     - south
+     - ``net_req_*``, ``net_rsp_*``, ``out_req_*``
+     - M5
+     - x = 94.72 to 194.72
+     - chosen by the pin placer
+   * - ``nmt_msg_engine``
+     - south
+     - ``scan_in*``, ``scan_out*``
+     - M5
+     - x = 128.72 to 160.72
+     - chosen by the pin placer
+   * - ``nmt_msg_engine``
+     - south
+     - every other port
+     - M5
+     - x = 16.2 to 204.66
+     - chosen by the pin placer
+
+Clock arrival
+-------------
+
+The top's constraints create ``clk_core`` and ``clk_fabric`` at their pins with
+no source latency, and the tree inside the block is propagated. The port
+budgets count from the mean arrival of the clock at the top's registers, not
+from the pin. The registers of the router, the core complex and the fabric
+that face the block must therefore be clocked at the pin's arrival plus that
+mean insertion delay. Any difference comes out of the port budget.
+
+The top's tree takes each partition's clock pin with the insertion delay of
+that partition's own Liberty view. These delays are inside the block and are
+listed only for reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Mean arrival at the registers after the pin, SS / TT / FF (ps)
+     - Run
+   * - ``gunwale_nmt`` rev A, ``clk_core``
+     - 346.3 / 257.4 / 207.8
+     - r43
+   * - ``gunwale_nmt`` rev A, ``clk_fabric``
+     - 137.7 / 105.3 / 86.7
+     - r43
+   * - ``gunwale_nmt`` rev B, ``clk_core``
+     - 348.6 / 259.8 / 209.6
+     - r44
+   * - ``gunwale_nmt`` rev B, ``clk_fabric``
+     - 144.4 / 110.6 / 91.3
+     - r44
+   * - ``nmt_bank``, ``clk_core``
+     - 160.3 / 119.0 / 96.1
+     - r40
+   * - ``nmt_msg_engine`` rev A, ``clk_core``
+     - 216.2 / 158.8 / 126.1
+     - r41
+   * - ``nmt_msg_engine`` rev B, ``clk_core``
+     - 220.7 / 163.9 / 132.2
+     - r42
+
+The block was closed with a setup uncertainty of 27 ps on ``clk_core`` and
+75 ps on ``clk_fabric``, and a hold uncertainty of 8 ps, the specification's.
+The clocks at the pins must stay within them.
+
+The figures are sign-off's, in functional mode. In shift mode the arrivals are
+11 to 22 ps later. Sign-off's skew at the top's port registers was 13.9 ps in
+rev A (r43) and 18.9 ps in rev B (r44).
+
+Port budgets
+------------
+
+Each budget is the part of the cycle that lies outside the block, as maximum
+input and output delay. For an input it covers the neighbour's clock to
+output and the wire to the pin. For an output it covers the wire from the pin
+and the neighbour's setup. The block keeps the rest of the period after the
+setup uncertainty. Every minimum delay is 0, so the block's hold was closed
+with no delay outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - Outside the block
+     - Left to the block
+     - Driver assumed
+     - Load assumed
+   * - Router links (``link_*``), adjacent router
+     - west
+     - ``clk_core``
+     - 330 ps
+     - 909 - 27 - 330 = 552 ps
+     - ``BUFx4_ASAP7_75t_L``
+     - 4 fF
+   * - Core ports (``core0_*``, ``core1_*``), across a channel
+     - north
+     - ``clk_core``
+     - 410 ps
+     - 909 - 27 - 410 = 472 ps
+     - ``BUFx4_ASAP7_75t_L``
+     - 8 fF
+   * - AHB-Lite (``ahb_*``) and ``irq``, fabric
+     - south
+     - ``clk_fabric``
+     - 1300 ps
+     - 2500 - 75 - 1300 = 1125 ps
+     - ``BUFx2_ASAP7_75t_L``
+     - 4 fF
+   * - ``scan_en``, ``test_mode``, scan chains 87:0
+     - south
+     - ``clk_core``
+     - 500 ps
+     - 382 ps
+     - ``BUFx4_ASAP7_75t_L``
+     - 4 fF
+   * - Scan chains 89:88
+     - south
+     - ``clk_fabric``
+     - 1375 ps
+     - 1050 ps
+     - ``BUFx4_ASAP7_75t_L``
+     - 4 fF
+
+The router, core port and AHB-Lite budgets are the specification's. In scan
+shift every port has 2500 ps at 100 MHz, with a ``BUFx2_ASAP7_75t_L`` driver
+and 4 fF. The reset pins are asynchronous and have no budget. Every path from
+them is bounded to 900 ps from the pin (Timing constraints, Exceptions). The
+partitions' port budgets, which their own views carry, are derived in Timing
+constraints, Partitions.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fabric_n`` are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own domain. The internal
+reset rises on the second rising edge of the domain's clock after the pin
+rises. A reset must last at least 8 cycles of its own clock, and both clocks
+must run during either reset.
+
+Each domain alone
+~~~~~~~~~~~~~~~~~
+
+From the fall of a reset pin until its internal reset rises, every ready,
+valid and credit output of that domain is low, so no transfer is accepted or
+offered. The one exception is ``ahb_hreadyout``, which is high while
+``rst_fabric_n`` is low, and ``irq`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What the tile sees
+   * - Core reset
+     - Every ``clk_core`` register is cleared, ``OWNER_MAP``, ``THRESHOLDS``
+       and the counters included, and requests and responses inside the block
+       are lost. The scratchpad keeps its contents. The fabric domain keeps
+       running, and an AHB-Lite access to a core register during the reset
+       ends with ERROR within 8 fabric cycles and writes nothing.
+   * - Fabric reset
+     - ``IRQ_STATUS``, ``IRQ_ENABLE`` and the AHB-Lite slave are cleared. The
+       core domain keeps running and needs no quiesce. An address phase
+       selected after the pin rises but before the internal reset rises is
+       held and served once the reset ends.
+
+Core reset with the router port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The router's port facing the tile is reset with the block's core reset, so
-that both sides of each link restart their credits together. The two resets
-are asserted together and their internal resets released within 8 ``clk_core``
-cycles of each other, in either order. The block's internal reset rises on the
-second rising edge of ``clk_core`` after ``rst_core_n`` rises.
+that both ends of each link restart their credits together. The two resets are
+asserted together and their internal resets released within 8 ``clk_core``
+cycles of each other, in either order.
 
 .. list-table::
    :header-rows: 1
@@ -26,19 +407,20 @@ second rising edge of ``clk_core`` after ``rst_core_n`` rises.
        ``link_rsp_in_credit``, one per cycle.
    * - Router port
      - Returns its own buffer depth as credits on ``link_req_out_credit`` and
-       ``link_rsp_out_credit``, starting no earlier than 8 cycles after its own
-       release.
+       ``link_rsp_out_credit``, no earlier than 8 cycles after its own
+       release. The buffer of each network holds 3 to 127 flits, and at least
+       4 for one flit per cycle.
 
-With these rules every credit pulse reaches a side that is out of reset. A
-credit returned earlier can meet the other side still in reset and be lost for
-good (Counterexamples of the Murphi models, Credit returned into a router
-port still in reset).
+With these waits every credit pulse reaches a side that is out of reset, with
+24 cycles to spare on the block's side. A credit returned earlier can meet the
+other side still in reset and be lost for good (specification, Model checking).
 
 Quiesce before a core reset
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core reset loses every request and response inside the block. Remote traffic
-to and from the tile must therefore be quiesced before ``rst_core_n`` falls:
+to and from the tile must therefore be quiesced before ``rst_core_n`` falls,
+with no packet partly sent or received on either network:
 
 1. The tile's cores stop issuing remote requests, and a fence on each core port
    is answered, so that ``FENCE_STATUS`` reads 0 on both ports. Every request
@@ -49,15 +431,9 @@ to and from the tile must therefore be quiesced before ``rst_core_n`` falls:
    to them will come, and their tags are free after the reset.
 
 Dropping a response whose tag is not outstanding is no substitute. It keeps a
-late response from being delivered or from changing a fence count only while
-its tag is unused, and a tag reused after the reset matches the late response.
-A reset that cuts a two-flit packet also leaves the owner tile parsing the next
-packet's head as the missing flit. The model checking section of the
-specification records both cases.
-
-The scratchpad keeps its contents through a core reset. A fabric reset needs
-no quiesce: the core domain keeps running, and an AHB-Lite transfer presented
-in the first cycle after it is held and served.
+late response from changing a fence count, but a tag reused after the reset
+matches the late response. A reset that cuts a two-flit packet also leaves the
+owner tile parsing the next packet's head as the missing flit.
 
 Core ports
 ----------
@@ -69,105 +445,65 @@ in the engine is full, and through the response network it also stops the
 banks of every tile that owes it a response. ``rsp_ready`` may be low for a
 while, but every response must be taken in bounded time.
 
-Power feed
-----------
+Power
+-----
 
-The top's static IR analysis assumes a regular bump array over the tile, at a
-40 um pitch in both directions, VDD and VSS alternating along each row and
-column like a checkerboard. The first bump lies 20 um in from the south-west
-corner, which gives on the 324.0 um wide tile eight columns (x = 20 to 300 um)
-and five rows (y = 20 to 180 um) in both revisions.
+The block has one supply, VDD, and its ground, VSS. The top routes signals on
+M1 to M7 and keeps M8 and M9 for supply. M7 straps (0.544 um at 10.8 um) join
+the partitions' M6 supply pins. M8 and M9 straps of 1.6 um run at a pitch of
+21.6 um for each net, VDD and VSS side by side 1.0 um apart. The M9 straps run
+north-south over the whole tile, 15 for each net, and are the tile's supply
+pins. The chip's bumps or its own top metal must land on them.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Bumps
-     - Positions (column i, row j, x = 20 + 40 i, y = 20 + 40 j)
-   * - VDD
-     - 20
-     - i + j even
-   * - VSS
-     - 20
-     - i + j odd
-
-Each bump lands on the M9 straps of its net (1.6 um at 21.6 um), which the M8
-straps and the M7 straps carry down to the partitions' M6 supply pins. The IR
-limit of 3% per rail is shared as 2.0% in the top and 1.0% in each partition,
-so the drop from the bumps to the partitions' pins must stay within 2.0%. If
-the tile's real bump array has a coarser pitch, the top's drop must be
-analysed again.
-
-Pin orders
-----------
-
-The pin orders are generated by ``flow/floorplan.py``, which writes them for
-each level and revision into ``build/flow/LEVEL/plan-REV/pins.tcl``. The hand-off
-carries them with the LEF abstracts. Within each group the pins are placed in
-dictionary order of their port names, or for scan chains in bit order with
-``scan_in`` and ``scan_out`` of each bit side by side, spread evenly over the
-free tracks of their span, from south to north on the west edge and from west
-to east on the north and south edges. The figures below are those of the
-Floorplan document, on a tile of 324.0 x 203.58 um in rev A and
-324.0 x 199.8 um in rev B.
+The static IR drop limit of 3% per rail is shared out between the levels,
+because their drops add: 2.0% in the top, from the M9 straps to the partitions'
+pins, and 1.0% inside each partition.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Layer
-     - Span
-     - Order
-   * - west
-     - M4 and M6
-     - y = 164.268 to 193.101 um, 0.3 um above the engine's south edge and
-       0.3 um below the northmost 5% of rev A
-     - ``link_*``, the even places of the sorted list on M4 and the odd places
-       on M6
-   * - north
-     - M7
-     - the west half
-     - ``core0_*``
-   * - north
-     - M7
-     - the east half
-     - ``core1_*``
-   * - south
-     - M7
-     - the centre of the edge (x = 162.0 um), under the middle channel
-     - ``clk_core``, ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``
-   * - south
-     - M7
-     - within 6 um of each bank's middle (x = 38.88, 120.96, 203.04 and
-       285.12 um), under the bank's own scan ports
-     - scan chains 15:0, 31:16, 47:32 and 63:48, each under its bank
-   * - south
-     - M7
-     - on both sides of the clocks and resets
-     - scan chains 89:64
-   * - south
-     - M7
-     - the rest of the edge
-     - ``ahb_*``, ``irq``, the other ``scan_*`` ports and ``test_mode``
-   * - east
-     -
-     -
-     - no pins
+   * - Level
+     - Share
+     - Static drop, worst net
+     - Run
+   * - ``gunwale_nmt`` rev A
+     - 2.0%
+     - 1.10% (VDD, 7.7 mV)
+     - r43
+   * - ``gunwale_nmt`` rev B
+     - 2.0%
+     - 1.37% (VDD, 9.6 mV)
+     - r44
+   * - ``nmt_bank``
+     - 1.0%
+     - 0.31% (VSS)
+     - r40
+   * - ``nmt_msg_engine`` rev A
+     - 1.0%
+     - 0.51% (VSS)
+     - r41
+   * - ``nmt_msg_engine`` rev B
+     - 1.0%
+     - 0.59% (VSS)
+     - r42
 
-The north pins are 0.192 um deep and reach down to the engine's north edge.
-
-The west and south pins are identical in rev A and rev B, and lie below the
-northmost 5% of rev A (y = 193.401 um). The north pins keep their order and
-move down with the edge by 3.78 um in rev B. The rev B pin comparison of the
-floorplan check (``make check-revb_pins``) holds both rules.
+Sign-off states the drop as a share of 0.7 V. Its analysis of the top held every
+M9 strap at the supply over its whole length, so it assumed no bump pitch. The
+tile is planned for a bump array at a 40 um pitch in both directions, VDD and
+VSS alternating like a checkerboard from 20 um in from the south-west corner
+(eight columns and five rows, 20 bumps a net, in either revision). That array
+has not been analysed. The top's drop
+must be analysed again with the chip's bump map, and must stay within its 2.0%.
+The drops rest on sign-off's power figure for the register files, so they are
+estimates.
 
 Scan chains
 -----------
 
 In scan shift both clock ports carry the 100 MHz scan clock, and ``scan_en`` and
 ``test_mode`` are high. Every clock gate is then open and the reset
-synchronizers are bypassed, with the resets held inactive. Chains are stitched
-by location after placement, and each starts and ends at the top's pins.
+synchronizers are bypassed, with the resets held inactive. Each chain starts
+and ends at the top's pins.
 
 .. list-table::
    :header-rows: 1
@@ -208,29 +544,27 @@ by location after placement, and each starts and ends at the top's pins.
 The longest chain has 404 flops, so a full load takes 404 shift cycles, about
 4.0 us at 100 MHz.
 
-Interface timing
-----------------
+Estimates
+---------
+
+The PDK gives the register files one typical Liberty view, an abstract and no
+layout. Every figure that rests on them is an estimate, and the checks below
+did not see them whole.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Edge
-     - Clock
-     - Input and output delay outside the block
-   * - Router links
-     - west
-     - ``clk_core``
-     - 330 ps (adjacent router)
-   * - Core ports
-     - north
-     - ``clk_core``
-     - 410 ps (across a channel)
-   * - AHB-Lite and ``irq``
-     - south
-     - ``clk_fabric``
-     - 1.3 ns
-
-The drivers and loads assumed at the ports are in Timing constraints, Top
-level. On the routed top the mean clock arrival at the top's registers is
-384 ps after the ``clk_core`` pin at the slow corner.
+   * - Figure or check
+     - What rests on the register files' views
+   * - Setup and hold slack of paths into and out of the SRAMs, at every level
+     - The SRAMs are timed on their typical view at SS and FF, with their
+       delays derated by 10% each way.
+   * - The partitions' SS and FF Liberty views, and the top's
+     - They carry the SRAM arcs of that typical view.
+   * - Hold repair at the SRAM inputs
+     - The 50 ps hold time of every SRAM input is the typical view's.
+   * - Power, static IR drop and idle power
+     - The SRAMs' power is taken from their typical view.
+   * - DRC and LVS
+     - The SRAMs are empty cells in the GDS, so their layout and its
+       neighbourhood were not checked.
