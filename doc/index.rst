@@ -21,3 +21,4 @@ message engine.
    verification
    design_review
    integration
+   release
