@@ -1,12 +1,14 @@
 # the project's own checks of the targets that sign-off does not measure
 CHECKS_BUILD := build/checks
 CHECK_PY := python3
+CHECK_THREADS ?= 4
 
-# the stage each level is checked at; a routed stage brings its extracted SPEF
-CHECK_STAGE_nmt_bank ?= 4_cts
-CHECK_STAGE_nmt_msg_engine ?= 4_cts
-CHECK_STAGE_gunwale_nmt ?= 3_6_place_repair_timing
-CHECK_PARASITICS ?= estimate
+# the stage each level is checked at, its routed layout unless one is given; the routed stage
+# brings its extracted SPEF, and an earlier one has its wires estimated from placement
+CHECK_STAGE_nmt_bank ?= 6_final
+CHECK_STAGE_nmt_msg_engine ?= 6_final
+CHECK_STAGE_gunwale_nmt ?= 6_final
+check_parasitics = $(if $(filter 6_final,$(CHECK_STAGE_$1)),extracted,estimate)
 CHECK_LEVELS := nmt_bank nmt_msg_engine gunwale_nmt
 CHECK_LEVEL_REVS := nmt_bank-base nmt_msg_engine-base nmt_msg_engine-revb gunwale_nmt-base gunwale_nmt-revb
 
@@ -29,14 +31,15 @@ CHECK_SRAM_LIBS = $(CHECK_LIB_DIR)/fakeregfile_128x64.lib $(CHECK_LIB_DIR)/faker
 CHECK_SRAM_MODELS := tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v tb/models/icg_asap7.v
 CHECK_CELLS := $(CHECKS_BUILD)/cells/asap7_cells.v
 
-# netlist, DEF and parasitics of each level's stage, written from its database
+# netlist, DEF, parasitics and areas of each level's stage, written from its database
 define check_stage_rules
-$(call check_stage_out,$1,$2).v: $(call check_results,$1,$2)/$(CHECK_STAGE_$1).odb checks/stage_views.tcl
+$(call check_stage_out,$1,$2).v: $(call check_results,$1,$2)/$(CHECK_STAGE_$1).odb \
+	$(if $(filter extracted,$(call check_parasitics,$1)),$(call check_results,$1,$2)/$(CHECK_STAGE_$1).spef) checks/stage_views.tcl
 	@mkdir -p $$(@D)
-	@echo "stage views: netlist, DEF and parasitics ($(CHECK_PARASITICS)) of $$<"
-	@STAGE_DB=$$< STAGE_OUT=$(call check_stage_out,$1,$2) STAGE_PARASITICS=$(CHECK_PARASITICS) \
+	@echo "stage views: netlist, DEF, areas and parasitics ($(call check_parasitics,$1)) of $$<"
+	@STAGE_DB=$$< STAGE_OUT=$(call check_stage_out,$1,$2) STAGE_PARASITICS=$(call check_parasitics,$1) \
 	STAGE_LIBS="$(call check_libs,SS,LVT SLVT)" STAGE_RC=$(ASAP7_DIR)/setRC.tcl STAGE_SPEF=$(call check_results,$1,$2)/$(CHECK_STAGE_$1).spef \
-	$$(PNR_EXE) -no_init -exit -threads 4 checks/stage_views.tcl > $(call check_stage_out,$1,$2).log 2>&1 \
+	$$(PNR_EXE) -no_init -exit -threads $(CHECK_THREADS) checks/stage_views.tcl > $(call check_stage_out,$1,$2).log 2>&1 \
 	  || (tail -20 $(call check_stage_out,$1,$2).log; exit 1)
 endef
 
@@ -99,7 +102,7 @@ check-scan_flush-case: $(CHECK_CELLS)
 	if grep -q "FAULT scan_in\[0\]" $$log; then cat $$log; echo "scan_flush.py faulted the sound chain 0"; exit 1; fi; \
 	echo "scan_flush.py failed tests/cases/checks_scan_flush on each faulty chain, as it must"
 
-# four-state reset: the RTL from X, the synthesized netlists and the placed ones
+# four-state reset: the RTL from X, the synthesized netlists and those of each revision's checked stage
 CHECK_RESET_BENCH := checks/reset_four_state_tb.sv
 CHECK_RESET_RTL = $(shell python3 flow/design.py gunwale_nmt files) $(CHECK_SRAM_MODELS)
 check_reset_run = $(CHECK_PY) checks/run_bench.py $(foreach file,$1 $(CHECK_RESET_BENCH),--file $(file)) \
@@ -114,17 +117,17 @@ check-reset_four_state-synth: $(foreach level,$(CHECK_LEVELS),$(FLOW_BUILD)/$(le
 	$(call check_reset_run,rtl/common/nmt_pkg.sv $(CHECK_CELLS) $(CHECK_SRAM_MODELS) \
 	  $(foreach level,$(CHECK_LEVELS),$(FLOW_BUILD)/$(level)/synth/netlist.v),synth)
 
-define reset_placed_rules
-.PHONY: check-reset_four_state-placed-$1
-check-reset_four_state-placed-$1: $(call check_level_netlists,gunwale_nmt,$1) $(CHECK_CELLS)
+define reset_layout_rules
+.PHONY: check-reset_four_state-layout-$1
+check-reset_four_state-layout-$1: $(call check_level_netlists,gunwale_nmt,$1) $(CHECK_CELLS)
 	$$(call check_reset_run,rtl/common/nmt_pkg.sv $(CHECK_CELLS) $(CHECK_SRAM_MODELS) \
-	  $(call check_level_netlists,gunwale_nmt,$1),placed-$1)
+	  $(call check_level_netlists,gunwale_nmt,$1),layout-$1)
 endef
 
-$(foreach rev,base revb,$(eval $(call reset_placed_rules,$(rev))))
+$(foreach rev,base revb,$(eval $(call reset_layout_rules,$(rev))))
 
-.PHONY: check-reset_four_state-placed
-check-reset_four_state-placed: check-reset_four_state-placed-base check-reset_four_state-placed-revb
+.PHONY: check-reset_four_state-layout
+check-reset_four_state-layout: check-reset_four_state-layout-base check-reset_four_state-layout-revb
 
 # the planned root gate that reset could not open
 check-reset_four_state-case:
@@ -223,11 +226,12 @@ check-flat_timing-case:
 	echo "flat_timing.tcl failed tests/cases/checks_flat_timing on the path into the partition, as it must"
 
 # idle power against the workload's: the top bench's workload run on the netlists, its windows' pins dumped,
-# and each window's power on the same netlists and parasitics
+# and each window's power on the same netlists and parasitics. The SRAMs' views are typical-only, so
+# the figure is an estimate.
 CHECK_POWER_LIBS = $(call check_libs,TT,LVT SLVT) $(CHECK_SRAM_LIBS)
-check_power_basis = $(CHECK_FLAT_PARASITICS) at the typical corner; stages $(foreach level,$(CHECK_LEVELS),$(level) \
-	$(CHECK_STAGE_$(level)))$(if $(filter 2_% 3_%,$(CHECK_STAGE_gunwale_nmt)),; the top has no clock tree yet \
-	and its clock net from the port is not counted)
+check_power_basis = $(foreach level,$(CHECK_LEVELS),$(level) $(CHECK_STAGE_$(level)) $(call check_parasitics,$(level)),) \
+	at the typical corner; the SRAMs' views are typical-only, so the figure is an estimate$(if \
+	$(filter 2_% 3_%,$(CHECK_STAGE_gunwale_nmt)),; the top has no clock tree yet and its clock net from the port is not counted)
 
 define idle_power_rules
 .PHONY: check-idle_power-$1
@@ -237,7 +241,7 @@ check-idle_power-$1: $(call check_level_netlists,gunwale_nmt,$1) $(CHECK_CELLS)
 	  --spef $(call check_spef,gunwale_nmt,$1) --block-spef nmt_bank=$(call check_spef,nmt_bank,$1) \
 	  --block-spef nmt_msg_engine=$(call check_spef,nmt_msg_engine,$1) \
 	  $(foreach lib,$(CHECK_POWER_LIBS),--liberty $(lib)) --sdc constraints/gunwale_nmt.sdc \
-	  --basis "$(strip $(check_power_basis))" --power "$$(PNR_EXE) -no_init -exit -threads 4 {script}" \
+	  --basis "$(strip $(check_power_basis))" --power "$$(PNR_EXE) -no_init -exit -threads $(CHECK_THREADS) {script}" \
 	  $(foreach file,rtl/common/nmt_pkg.sv $(CHECK_CELLS) $(CHECK_SRAM_MODELS) \
 	    $(call check_level_netlists,gunwale_nmt,$1) tb/top/nmt_tb_pkg.sv tb/top/gunwale_nmt_tb.sv,--file $(file)) \
 	  --plusarg +test=workload --plusarg +period_ns=$$(TB_TOP_PERIOD) \
@@ -254,7 +258,7 @@ check-idle_power-case:
 	@mkdir -p $(CHECKS_BUILD)/cases; log=$(CHECKS_BUILD)/cases/idle_power.log; case=tests/cases/checks_idle_power; \
 	if $(CHECK_PY) checks/idle_power.py --top idle_case --netlist $$case/design.v \
 	    $(foreach lib,$(call check_libs,TT,LVT),--liberty $(lib)) --sdc $$case/idle_case.sdc --basis none \
-	    --power "$(PNR_EXE) -no_init -exit -threads 4 {script}" --work $(CHECKS_BUILD)/cases/idle_power \
+	    --power "$(PNR_EXE) -no_init -exit -threads $(CHECK_THREADS) {script}" --work $(CHECKS_BUILD)/cases/idle_power \
 	    --scope idle_case_tb/dut --busy-activity $$case/busy.vcd --idle-activity $$case/idle.vcd > $$log 2>&1; then \
 	  cat $$log; echo "idle_power.py passed an idle window at 70% of the busy one's power"; exit 1; fi; \
 	grep -q "FAULT idle standard-cell power is 70.4% of the workload's" $$log || { cat $$log; exit 1; }; \
@@ -290,7 +294,7 @@ check-revb_pins-case:
 # every check, each failing case first; a failed check is listed with its figures and faults
 CHECK_CASES := check-scan_flush-case check-reset_four_state-case check-vt_mix-case check-ir_share-case \
 	check-idle_power-case check-flat_timing-case check-revb_pins-case
-CHECK_TARGETS := check-scan_flush check-reset_four_state check-reset_four_state-synth check-reset_four_state-placed \
+CHECK_TARGETS := check-scan_flush check-reset_four_state check-reset_four_state-synth check-reset_four_state-layout \
 	check-vt_mix check-ir_share \
 	check-flat_timing check-revb_pins check-idle_power
 

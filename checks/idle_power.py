@@ -187,7 +187,7 @@ def main():
             activity[role].unlink()
 
     print(f"netlists: {', '.join(args.netlist)}")
-    print(f"parasitics: {args.basis or 'as given'}")
+    print(f"basis: {args.basis or 'as given'}")
     print(f"{'window':<7} {'sequential':>10} {'combin.':>10} {'clock':>10} {'std cells':>10} {'macros':>10}"
           f" {'annotated':>10}  (mW)")
     standard = {}
