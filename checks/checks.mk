@@ -22,6 +22,14 @@ check_def = $(call check_stage_out,$1,$2).def
 check_partition_netlists = $(call check_netlist,nmt_bank,$1) $(call check_netlist,nmt_msg_engine,$1)
 check_level_netlists = $(call check_netlist,$1,$2) $(if $(filter gunwale_nmt,$1),$(call check_partition_netlists,$2))
 
+# whole sign-off runs of each level as make signoff names them, and the name that sign-off gives each
+CHECK_SIGNOFF_RUNS ?= build/signoff-runs
+check_signoff_run = $(CHECK_SIGNOFF_RUNS)/layout-$1-$(call check_rev,$1,$2)
+check_run_name = $(if $(filter nmt_bank,$1),nmt_bank,$1-$2)
+
+# an input that make does not build is looked for in the recipe, so that its absence is a failed check
+check_inputs = for file in $1; do test -s $$file || { echo "$2 FAIL: $$file is missing"; exit 1; }; done
+
 # cell libraries: every flavor for pin directions and models, one corner for each analysis
 CHECK_LIB_DIR := $(ASAP7_LIB_DIR)
 check_libs = $(foreach flavor,$2,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
@@ -188,26 +196,29 @@ check-ir_share-case:
 	grep -q "has no figure ir_drop_pct" $$log || { cat $$log; exit 1; }; \
 	echo "ir_share.py failed tests/cases/checks_ir_share on a share, a sum and a missing figure, as it must"
 
-# flat timing across the hierarchy, one corner a session; a top without its clock tree is timed with ideal clocks
+# flat timing across the hierarchy at each corner on the sign-off runs' netlists and extracted parasitics,
+# the top's own on the top and each partition's on its instances
 CHECK_CORNERS := slow fast
-CHECK_FLAT_CLOCKS ?= $(if $(filter 2_% 3_%,$(CHECK_STAGE_gunwale_nmt)),ideal,propagated)
-CHECK_FLAT_PARASITICS := $(if $(filter estimate,$(CHECK_PARASITICS)),estimated from placement,extracted)
 check_corner_libs = $(call check_libs,$(if $(filter slow,$1),SS,FF),LVT SLVT) $(CHECK_SRAM_LIBS)
+check_signoff_netlist = $(call check_signoff_run,$1,$2)/layout/final.v
+check_signoff_spef = $(call check_signoff_run,$1,$2)/parasitics/$(if $(filter slow,$3),SS,FF).spef
 check_flat_run = FLAT_CORNER=$(strip $1) FLAT_OUT=$(strip $2) FLAT_LIBS="$(strip $3)" FLAT_NETLISTS="$(strip $4)" \
 	FLAT_TOP=$(strip $5) FLAT_MODE=func FLAT_SDC=$(strip $6) FLAT_CLOCKS=$(strip $7) FLAT_PARASITICS="$(strip $8)" \
 	FLAT_SPEF_TOP=$(strip $9) FLAT_SPEF_BLOCKS="$(strip $(10))" \
-	$(PNR_EXE) -no_init -exit -threads 4 checks/flat_timing.tcl > $2/$1.log 2>&1; \
+	$(PNR_EXE) -no_init -exit -threads $(CHECK_THREADS) checks/flat_timing.tcl > $2/$1.log 2>&1; \
 	status=$$?; sed -n '/^corner /,/^FLAT TIMING/p' $2/$1.log | grep -v '^wrote '; \
 	if [ $$status -ne 0 ]; then grep -h -i -m 5 'error' $2/$1.log; fi; exit $$status
 
 define flat_timing_rules
 .PHONY: check-flat_timing-$1-$2
-check-flat_timing-$1-$2: $(call check_level_netlists,gunwale_nmt,$1)
+check-flat_timing-$1-$2:
+	@$$(call check_inputs,$(foreach level,$(CHECK_LEVELS),$(call check_signoff_netlist,$(level),$1) \
+	  $(call check_signoff_spef,$(level),$1,$2)),FLAT TIMING)
 	@mkdir -p $(CHECKS_BUILD)/flat_timing/$1
 	@$$(call check_flat_run,$2,$(CHECKS_BUILD)/flat_timing/$1,$(call check_corner_libs,$2), \
-	  $(call check_level_netlists,gunwale_nmt,$1),gunwale_nmt,constraints/gunwale_nmt.sdc,$(CHECK_FLAT_CLOCKS), \
-	  $(CHECK_FLAT_PARASITICS),$(call check_spef,gunwale_nmt,$1), \
-	  nmt_bank $(call check_spef,nmt_bank,$1) nmt_msg_engine $(call check_spef,nmt_msg_engine,$1))
+	  $(foreach level,$(CHECK_LEVELS),$(call check_signoff_netlist,$(level),$1)),gunwale_nmt,constraints/gunwale_nmt.sdc, \
+	  propagated,extracted by sign-off,$(call check_signoff_spef,gunwale_nmt,$1,$2), \
+	  nmt_bank $(call check_signoff_spef,nmt_bank,$1,$2) nmt_msg_engine $(call check_signoff_spef,nmt_msg_engine,$1,$2))
 endef
 
 $(foreach rev,base revb,$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat_timing_rules,$(rev),$(corner)))))
