@@ -11,6 +11,7 @@ CHECK_STAGE_gunwale_nmt ?= 6_final
 check_parasitics = $(if $(filter 6_final,$(CHECK_STAGE_$1)),extracted,estimate)
 CHECK_LEVELS := nmt_bank nmt_msg_engine gunwale_nmt
 CHECK_LEVEL_REVS := nmt_bank-base nmt_msg_engine-base nmt_msg_engine-revb gunwale_nmt-base gunwale_nmt-revb
+CHECK_PARTITION_REVS := nmt_bank-base nmt_msg_engine-base nmt_msg_engine-revb
 
 # $1 level, $2 revision; the bank has one layout for both revisions
 check_rev = $(if $(filter nmt_bank,$1),base,$2)
@@ -168,6 +169,37 @@ check-vt_mix-case:
 	grep -q "VT MIX FAIL: SLVT is 66.7% of vt_case's cells" $$log || { cat $$log; exit 1; }; \
 	echo "vt_mix.py failed tests/cases/checks_vt_mix at 66.7% SLVT, as it must"
 
+# utilization of each partition's checked stage against the specification's target
+CHECK_UTILIZATION_PCT_nmt_bank-base := 53
+CHECK_UTILIZATION_PCT_nmt_msg_engine-base := 50
+CHECK_UTILIZATION_PCT_nmt_msg_engine-revb := 55
+CHECK_UTILIZATION_BAND := 0.5
+
+define utilization_rules
+.PHONY: check-utilization-$1-$2
+check-utilization-$1-$2: $(call check_netlist,$1,$2)
+	$(CHECK_PY) checks/utilization.py --level $1-$2 --area $(call check_stage_out,$1,$2).area \
+	  --target-pct $(CHECK_UTILIZATION_PCT_$1-$2) --band $(CHECK_UTILIZATION_BAND)
+endef
+
+$(foreach item,$(CHECK_PARTITION_REVS),$(eval $(call utilization_rules,$(firstword $(subst -, ,$(item))),$(lastword $(subst -, ,$(item))))))
+
+.PHONY: check-utilization check-utilization-case
+check-utilization: $(foreach item,$(CHECK_PARTITION_REVS),check-utilization-$(item))
+
+# a partition 0.6 points over its target, and an area file cut short
+check-utilization-case:
+	@mkdir -p $(CHECKS_BUILD)/cases; log=$(CHECKS_BUILD)/cases/utilization.log; case=tests/cases/checks_utilization; \
+	if $(CHECK_PY) checks/utilization.py --level utilization_case --area $$case/over.area --target-pct 53 \
+	    --band 0.5 > $$log 2>&1; then \
+	  cat $$log; echo "utilization.py passed a partition at 53.60% against 53% within 0.5 points"; exit 1; fi; \
+	grep -q "UTILIZATION FAIL: utilization_case is at 53.60%, outside 52.5% to 53.5%" $$log || { cat $$log; exit 1; }; \
+	if $(CHECK_PY) checks/utilization.py --level utilization_case --area $$case/cut_short.area --target-pct 53 \
+	    --band 0.5 > $$log 2>&1; then \
+	  cat $$log; echo "utilization.py passed an area file without its core area"; exit 1; fi; \
+	grep -q "has no core_area_um2" $$log || { cat $$log; exit 1; }; \
+	echo "utilization.py failed tests/cases/checks_utilization over its band and on a file cut short, as it must"
+
 # IR drop shares from each level's whole sign-off run
 CHECK_IR_REPORT = $(SIGNOFF_RUNS)/$1-full/report.json
 check_ir_run = $(CHECK_PY) checks/ir_share.py --top gunwale_nmt$(if $(filter revb,$1),-revb)=$(call CHECK_IR_REPORT,gunwale_nmt$(if $(filter revb,$1),-revb)) \
@@ -303,10 +335,10 @@ check-revb_pins-case:
 	echo "the rev B pin comparison failed tests/cases/checks_revb_pins on the moved and reordered pins, as it must"
 
 # every check, each failing case first; a failed check is listed with its figures and faults
-CHECK_CASES := check-scan_flush-case check-reset_four_state-case check-vt_mix-case check-ir_share-case \
-	check-idle_power-case check-flat_timing-case check-revb_pins-case
+CHECK_CASES := check-scan_flush-case check-reset_four_state-case check-vt_mix-case check-utilization-case \
+	check-ir_share-case check-idle_power-case check-flat_timing-case check-revb_pins-case
 CHECK_TARGETS := check-scan_flush check-reset_four_state check-reset_four_state-synth check-reset_four_state-layout \
-	check-vt_mix check-ir_share \
+	check-vt_mix check-utilization check-ir_share \
 	check-flat_timing check-revb_pins check-idle_power
 
 .PHONY: checks checks-cases
