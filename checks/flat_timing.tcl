@@ -13,9 +13,7 @@ foreach netlist $::env(FLAT_NETLISTS) {
 link_design -hier $::env(FLAT_TOP)
 set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
 read_sdc $::env(FLAT_SDC)
-if {$::env(FLAT_CLOCKS) eq "propagated"} {
-  set_propagated_clock [all_clocks]
-} elseif {$::env(FLAT_CLOCKS) ne "ideal"} {
+if {$::env(FLAT_CLOCKS) ni {propagated ideal}} {
   error "flat timing: FLAT_CLOCKS is $::env(FLAT_CLOCKS), neither ideal nor propagated"
 }
 
@@ -37,6 +35,65 @@ foreach cell [get_cells *] {
 }
 if {[llength $partitions] == 0} {
   error "flat timing: $::env(FLAT_TOP) has no partition instance"
+}
+
+# The port budgets count from the mean clock arrival at the top's own registers, as in the top's
+# sign-off, where the partitions are blocks. Flat, the partitions' registers would join that mean
+# and move it about 150 ps later, so the constraints are read again with the reference register
+# picked among the top's registers alone.
+proc top_reference {clock} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[string first "/" [get_full_name $cell]] >= 0 || [get_property $cell is_macro]} {
+      continue
+    }
+    set gate 0
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $out]} {
+        set gate 1
+      }
+    }
+    if {$gate} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    set at [string first "($clock ^) r " $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length "($clock ^) r "]}] end] %f:%f early late] != 2} {
+      error "flat timing: no arrival of $clock read at [get_full_name $pin]"
+    }
+    lappend arrivals [list [expr {($early + $late) / 2}] $pin]
+  }
+  if {[llength $arrivals] == 0} {
+    error "flat timing: no register of the top on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 0}]] / [llength $arrivals]}]
+  set best [lindex [lsort -real -index 0 [lmap item $arrivals {list [expr {abs([lindex $item 0] - $mean)}] [lindex $item 1]}]] 0]
+  puts [format "reference of %s: %s at %.1f ps, the mean of %d top registers %.1f ps" $clock \
+    [get_full_name [lindex $best 1]] [expr {[lindex $best 0] + $mean}] [llength $arrivals] $mean]
+  return [lindex $best 1]
+}
+
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+  set sdc [read [set channel [open $::env(FLAT_SDC)]]]
+  close $channel
+  set uses 0
+  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    set ::flat_reference($clock) [top_reference $clock]
+    set call "\[at_mean_arrival $clock\]"
+    set uses [expr {$uses + [llength [regexp -all -inline -indices -- [string map {[ {\[} ] {\]}} $call] $sdc]]}]
+    set sdc [string map [list $call "\[list -clock $clock -reference_pin \$::flat_reference($clock)\]"] $sdc]
+  }
+  if {$uses == 0} {
+    error "flat timing: the constraints take no port budget from a clock's mean arrival"
+  }
+  set copy $out/constraints_$corner.sdc
+  set channel [open $copy w]
+  puts -nonewline $channel $sdc
+  close $channel
+  read_sdc $copy
+  set_propagated_clock [all_clocks]
 }
 
 # worst path into and out of each partition
@@ -106,7 +163,17 @@ puts "worst crossing hold path: [lindex $worst_hold 1] -> [lindex $worst_hold 2]
 if {$unconstrained > 0} {
   puts "flat timing: $unconstrained partition sides have no constrained crossing path"
 }
-if {[lindex $worst_setup 0] < 0 || [lindex $worst_hold 0] < 0} {
+# setup is judged at the slow corner and hold at the fast one
+set judged {}
+if {$corner eq "slow"} {
+  lappend judged setup [lindex $worst_setup 0]
+} elseif {$corner eq "fast"} {
+  lappend judged hold [lindex $worst_hold 0]
+} else {
+  error "flat timing: corner $corner is neither slow nor fast"
+}
+puts "judged at $corner: $judged"
+if {[lindex $judged 1] < 0} {
   puts "FLAT TIMING FAIL at $corner, [file tail $out]"
   flush stdout
   exit 1
