@@ -200,6 +200,39 @@ check-utilization-case:
 	grep -q "has no core_area_um2" $$log || { cat $$log; exit 1; }; \
 	echo "utilization.py failed tests/cases/checks_utilization over its band and on a file cut short, as it must"
 
+# plain channels between the partitions of each revision's top, from its placed instances and their abstracts;
+# the gap between the bank row and the engine is the spine, reported and not held to the channel limit
+CHECK_CHANNEL_MAX_UM := 12
+check_partition_lefs = $(FLOW_BUILD)/nmt_bank/views-base/nmt_bank.lef $(FLOW_BUILD)/nmt_msg_engine/views-$1/nmt_msg_engine.lef
+
+define channels_rules
+.PHONY: check-channels-$1
+check-channels-$1: $(call check_netlist,gunwale_nmt,$1)
+	$(CHECK_PY) checks/channels.py --level gunwale_nmt-$1 --def $(call check_def,gunwale_nmt,$1) \
+	  $(foreach lef,$(call check_partition_lefs,$1),--lef $(lef)) --spine nmt_bank:nmt_msg_engine \
+	  --max-um $(CHECK_CHANNEL_MAX_UM)
+endef
+
+$(foreach rev,base revb,$(eval $(call channels_rules,$(rev))))
+
+.PHONY: check-channels check-channels-case
+check-channels: check-channels-base check-channels-revb
+
+# three blocks in a row 4.32 and 12.96 um apart under a fourth across a spine, and a block without its abstract
+check-channels-case:
+	@mkdir -p $(CHECKS_BUILD)/cases; log=$(CHECKS_BUILD)/cases/channels.log; case=tests/cases/checks_channels; \
+	if $(CHECK_PY) checks/channels.py --level channels_case --def $$case/top.def --lef $$case/blocks.lef \
+	    --spine channel_row:channel_head --max-um 12 > $$log 2>&1; then \
+	  cat $$log; echo "channels.py passed a channel of 12.96 um"; exit 1; fi; \
+	grep -q "FAULT the channel between u_row1 and u_row2 is 12.96 um, more than 12 um" $$log || { cat $$log; exit 1; }; \
+	if grep -q "FAULT .*u_row0 and u_row1" $$log; then cat $$log; echo "channels.py faulted the 4.32 um channel"; exit 1; fi; \
+	grep -q "^spine *u_row[0-9] *u_head *30.00" $$log || { cat $$log; echo "channels.py missed the spine"; exit 1; }; \
+	if $(CHECK_PY) checks/channels.py --level channels_case --def $$case/top.def --lef $$case/blocks_without_head.lef \
+	    --spine channel_row:channel_head --max-um 12 > $$log 2>&1; then \
+	  cat $$log; echo "channels.py passed a block whose size it could not know"; exit 1; fi; \
+	grep -q "FAULT u_head is a channel_head, which no abstract gives" $$log || { cat $$log; exit 1; }; \
+	echo "channels.py failed tests/cases/checks_channels on the wide channel and the missing abstract, as it must"
+
 # IR drop shares from each level's whole sign-off run
 CHECK_IR_REPORT = $(SIGNOFF_RUNS)/$1-full/report.json
 check_ir_run = $(CHECK_PY) checks/ir_share.py --top gunwale_nmt$(if $(filter revb,$1),-revb)=$(call CHECK_IR_REPORT,gunwale_nmt$(if $(filter revb,$1),-revb)) \
@@ -336,9 +369,9 @@ check-revb_pins-case:
 
 # every check, each failing case first; a failed check is listed with its figures and faults
 CHECK_CASES := check-scan_flush-case check-reset_four_state-case check-vt_mix-case check-utilization-case \
-	check-ir_share-case check-idle_power-case check-flat_timing-case check-revb_pins-case
+	check-channels-case check-ir_share-case check-idle_power-case check-flat_timing-case check-revb_pins-case
 CHECK_TARGETS := check-scan_flush check-reset_four_state check-reset_four_state-synth check-reset_four_state-layout \
-	check-vt_mix check-utilization check-ir_share \
+	check-vt_mix check-utilization check-channels check-ir_share \
 	check-flat_timing check-revb_pins check-idle_power
 
 .PHONY: checks checks-cases

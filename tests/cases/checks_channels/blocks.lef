@@ -1,0 +1,12 @@
+VERSION 5.8 ;
+MACRO channel_row
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  SIZE 20 BY 20 ;
+END channel_row
+MACRO channel_head
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  SIZE 60 BY 10 ;
+END channel_head
+END LIBRARY
