@@ -233,11 +233,11 @@ check-channels-case:
 	grep -q "FAULT u_head is a channel_head, which no abstract gives" $$log || { cat $$log; exit 1; }; \
 	echo "channels.py failed tests/cases/checks_channels on the wide channel and the missing abstract, as it must"
 
-# IR drop shares from each level's whole sign-off run
-CHECK_IR_REPORT = $(SIGNOFF_RUNS)/$1-full/report.json
-check_ir_run = $(CHECK_PY) checks/ir_share.py --top gunwale_nmt$(if $(filter revb,$1),-revb)=$(call CHECK_IR_REPORT,gunwale_nmt$(if $(filter revb,$1),-revb)) \
-	--partition nmt_bank=$(call CHECK_IR_REPORT,nmt_bank) \
-	--partition nmt_msg_engine$(if $(filter revb,$1),-revb)=$(call CHECK_IR_REPORT,nmt_msg_engine$(if $(filter revb,$1),-revb))
+# IR drop shares from each level's whole sign-off run, each report held to the layout that the checks see
+check_ir_level = $(call check_run_name,$1,$2)=$(call check_signoff_run,$1,$2)/report.json
+check_ir_run = $(CHECK_PY) checks/ir_share.py --top $(call check_ir_level,gunwale_nmt,$1) \
+	--partition $(call check_ir_level,nmt_bank,$1) --partition $(call check_ir_level,nmt_msg_engine,$1) \
+	$(foreach level,$(CHECK_LEVELS),--layout $(call check_run_name,$(level),$1)=$(call check_results,$(level),$1)/6_final.def)
 
 .PHONY: check-ir_share check-ir_share-base check-ir_share-revb check-ir_share-case
 check-ir_share: check-ir_share-base check-ir_share-revb
@@ -259,7 +259,13 @@ check-ir_share-case:
 	    > $$log 2>&1; then \
 	  cat $$log; echo "ir_share.py passed a report without the figure"; exit 1; fi; \
 	grep -q "has no figure ir_drop_pct" $$log || { cat $$log; exit 1; }; \
-	echo "ir_share.py failed tests/cases/checks_ir_share on a share, a sum and a missing figure, as it must"
+	if $(CHECK_PY) checks/ir_share.py --top gunwale_nmt=$$case/top_earlier_layout.json --partition nmt_bank=$$case/bank.json \
+	    --partition nmt_msg_engine=$$case/bank.json --layout gunwale_nmt=$$case/layout.def > $$log 2>&1; then \
+	  cat $$log; echo "ir_share.py passed a report of an earlier layout and one of another level"; exit 1; fi; \
+	grep -q "FAULT .*top_earlier_layout.json was made on another layout than $$case/layout.def" $$log && \
+	grep -q "FAULT .*bank.json is the run of nmt_bank, not of nmt_msg_engine" $$log || { cat $$log; exit 1; }; \
+	echo "ir_share.py failed tests/cases/checks_ir_share on a share, a sum, a missing figure, an earlier layout" \
+	  "and another level's report, as it must"
 
 # flat timing across the hierarchy at each corner on the sign-off runs' netlists and extracted parasitics,
 # the top's own on the top and each partition's on its instances

@@ -3,10 +3,12 @@
 
 The drops are the figure ir_drop_pct of each level's sign-off report. A
 partition's drop adds to the top's, so every path from the top to a partition
-is held to the whole limit.
+is held to the whole limit. A report must be the run of the level it is given
+for and, where the level's layout is given, a run on that very layout.
 """
 
 import argparse
+import hashlib
 import json
 import sys
 from pathlib import Path
@@ -14,7 +16,15 @@ from pathlib import Path
 FIGURE = "ir_drop_pct"
 
 
-def read_drop(path):
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def read_drop(path, name, layout):
     path = Path(path)
     if not path.is_file():
         raise ValueError(f"{path} is missing")
@@ -22,6 +32,17 @@ def read_drop(path):
         report = json.loads(path.read_text())
     except json.JSONDecodeError as error:
         raise ValueError(f"{path} is not readable JSON ({error})")
+    if report.get("name") != name:
+        raise ValueError(f"{path} is the run of {report.get('name')}, not of {name}")
+    if layout:
+        # the sign-off report lists the DEF that it was run on with its SHA-256
+        if not Path(layout).is_file():
+            raise ValueError(f"{layout} is missing")
+        layouts = {key: value for key, value in report.get("inputs", {}).items() if key.endswith(".def")}
+        if len(layouts) != 1:
+            raise ValueError(f"{path} lists {len(layouts)} DEF inputs, not one")
+        if next(iter(layouts.values())) != digest(layout):
+            raise ValueError(f"{path} was made on another layout than {layout}")
     ir = report.get("checks", {}).get("ir", {})
     value = report.get("figures", {}).get(FIGURE, ir.get("figures", {}).get(FIGURE))
     if value is None:
@@ -36,6 +57,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--top", required=True, help="NAME=REPORT of the top")
     parser.add_argument("--partition", action="append", required=True, help="NAME=REPORT of a partition")
+    parser.add_argument("--layout", action="append", default=[], help="NAME=DEF, the layout that NAME's run must be of")
     parser.add_argument("--top-limit", type=float, default=2.0)
     parser.add_argument("--partition-limit", type=float, default=1.0)
     parser.add_argument("--total-limit", type=float, default=3.0)
@@ -50,12 +72,24 @@ def main():
             return 1
         levels.append((role, name, path, limit))
 
+    layouts = {}
+    for item in args.layout:
+        name, _, path = item.partition("=")
+        if not path:
+            print(f"ir_share: '{item}' is not NAME=DEF")
+            return 1
+        layouts[name] = path
+    unknown = sorted(set(layouts) - {name for _, name, _, _ in levels})
+    if unknown:
+        print(f"ir_share: a layout is given for {', '.join(unknown)}, which has no report")
+        return 1
+
     faults = []
     drops = {}
     print(f"{'level':<24} {'role':<9} {'drop_pct':>8} {'limit':>6}  ir check  report")
     for role, name, path, limit in levels:
         try:
-            drop, status = read_drop(path)
+            drop, status = read_drop(path, name, layouts.get(name))
         except ValueError as error:
             faults.append(str(error))
             print(f"{name:<24} {role:<9} {'-':>8} {limit:>6.1f}  -         {path}")
