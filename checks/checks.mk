@@ -346,34 +346,8 @@ check-idle_power-case:
 	grep -q "FAULT idle standard-cell power is 70.4% of the workload's" $$log || { cat $$log; exit 1; }; \
 	echo "idle_power.py failed tests/cases/checks_idle_power at 70.4% of the workload's power, as it must"
 
-# rev B pin comparison by the floorplan check, judged on its kept-edge and north-order lines alone;
-# its other findings are the floorplan check's own
-check_revb_pins_run = $(CHECK_PY) flow/check_floorplan.py --plan $1 --def $2 --config $3 $4 --same-pins-as $5 > $6 2>&1; \
-	status=$$?; \
-	if [ $$status -gt 1 ]; then tail -5 $6; echo "REV B PINS FAIL: the floorplan check ended with status $$status"; exit 1; fi; \
-	grep -E "pins (in place|moved on the kept edges)|north pins" $6; \
-	if grep -q "^ok    west, south and east pins in place" $6 && grep -q "^ok    [0-9]* north pins in their order" $6; then \
-	  echo "REV B PINS PASS"; else echo "REV B PINS FAIL"; exit 1; fi
-
-.PHONY: check-revb_pins check-revb_pins-case
-check-revb_pins: $(call check_netlist,gunwale_nmt,base) $(call check_netlist,gunwale_nmt,revb)
-	@mkdir -p $(CHECKS_BUILD)/revb_pins
-	@$(call check_revb_pins_run,$(FLOW_BUILD)/gunwale_nmt/plan-revb/plan.json,$(call check_def,gunwale_nmt,revb), \
-	  flow/gunwale_nmt/config.mk,--lef $(FLOW_BUILD)/nmt_bank/views-base/nmt_bank.lef \
-	  --lef $(FLOW_BUILD)/nmt_msg_engine/views-revb/nmt_msg_engine.lef,$(call check_def,gunwale_nmt,base), \
-	  $(CHECKS_BUILD)/revb_pins/floorplan.log)
-
-# a west pin moved and two north pins swapped
-check-revb_pins-case:
-	@mkdir -p $(CHECKS_BUILD)/cases; log=$(CHECKS_BUILD)/cases/revb_pins.log; case=tests/cases/checks_revb_pins; \
-	if ( $(call check_revb_pins_run,$$case/plan.json,$$case/rev_b.def,$$case/config.mk,,$$case/rev_a.def, \
-	    $(CHECKS_BUILD)/cases/revb_pins_floorplan.log) ) > $$log 2>&1; then \
-	  cat $$log; echo "the rev B pin comparison passed a moved west pin"; exit 1; fi; \
-	grep -q "FAULT 1 pins moved on the kept edges, such as \['clk_core'\]" $$log && \
-	grep -q "FAULT the north pins changed their order" $$log || { cat $$log; exit 1; }; \
-	echo "the rev B pin comparison failed tests/cases/checks_revb_pins on the moved and reordered pins, as it must"
-
 # every check, each failing case first; a failed check is listed with its figures and faults
+# the rev B pin comparison and its case have their rules with the hand-off views
 CHECK_CASES := check-scan_flush-case check-reset_four_state-case check-vt_mix-case check-utilization-case \
 	check-channels-case check-ir_share-case check-idle_power-case check-flat_timing-case check-revb_pins-case
 CHECK_TARGETS := check-scan_flush check-reset_four_state check-reset_four_state-synth check-reset_four_state-layout \
