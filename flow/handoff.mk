@@ -1,0 +1,110 @@
+# hand-off to chip integration, from the routed databases of every level and revision
+#   make handoff                      GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF (SS, TT, FF), SDC by mode and pin orders of every level, each set checked
+#   make check-revb_pins              rev B top's pins and banks against rev A's, from their DEF, LEF abstracts and GDS
+#   make check-revb_pins-case         the pin comparison on a broken rev B, which must fail
+#   make check-handoff_views-case     the view check on a broken view set, which must fail
+HANDOFF_OUT ?= build/handoff
+# the routed layouts, with {level} and {rev} filled in; a copy of them elsewhere can stand in
+HANDOFF_RESULTS ?= $(FLOW_BUILD)/{level}/results/asap7/{level}/{rev}
+HANDOFF_SETS := nmt_bank-base nmt_msg_engine-base nmt_msg_engine-revb gunwale_nmt-base gunwale_nmt-revb
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_THREADS ?= 3
+HANDOFF_PY ?= python3
+HANDOFF_RULES ?= $(ASAP7_DIR)/rcx_patterns.rules
+HANDOFF_LYT ?= $(ASAP7_DIR)/KLayout/asap7.lyt
+
+handoff_results = $(subst {level},$1,$(subst {rev},$2,$(HANDOFF_RESULTS)))
+handoff_dir = $(HANDOFF_OUT)/$1-$2
+handoff_logs = $(HANDOFF_OUT)/logs/$1-$2
+handoff_level = $(firstword $(subst -, ,$1))
+
+# the top is timed with its blocks' own hand-off views
+handoff_blocks = $(if $(filter gunwale_nmt,$1),nmt_bank-base nmt_msg_engine-$2)
+
+# libraries of one corner: both Vt flavors, the register files, and the blocks' views
+HANDOFF_KIT_CORNER_ss := SS
+HANDOFF_KIT_CORNER_tt := TT
+HANDOFF_KIT_CORNER_ff := FF
+handoff_cell_libs = $(foreach flavor,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+	$(firstword $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_$(HANDOFF_KIT_CORNER_$1)_nldm_2*.lib*)))))
+handoff_libs = $(call handoff_cell_libs,$3) $(foreach macro,$(LEVEL_MACROS_$1),$(ASAP7_LIB_DIR)/$(macro).lib) \
+	$(foreach set,$(call handoff_blocks,$1,$2),$(HANDOFF_OUT)/$(set)/$(call handoff_level,$(set))_$3.lib)
+
+handoff_abstract_files = $(foreach file,$1.lef $1.v $1_power.v $(foreach edge,west north south east,$1_pins_$(edge).csv), \
+	$(call handoff_dir,$1,$2)/$(file))
+handoff_corner_files = $(call handoff_dir,$1,$2)/$1_$3.lib $(call handoff_dir,$1,$2)/$1_$3.spef
+
+# one session of the place-and-route program; a failed one leaves none of its files behind
+# $1 level, $2 revision, $3 script, $4 log name, $5 its files, $6 settings
+handoff_session = mkdir -p $(call handoff_dir,$1,$2) $(call handoff_logs,$1,$2) && \
+	HANDOFF_DB=$(call handoff_results,$1,$2)/6_final.odb HANDOFF_OUT=$(call handoff_dir,$1,$2) \
+	HANDOFF_WORK=$(call handoff_logs,$1,$2) $6 \
+	$(PNR_EXE) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff_$3.tcl > $(call handoff_logs,$1,$2)/$4.log 2>&1 \
+	|| (tail -20 $(call handoff_logs,$1,$2)/$4.log; rm -f $5; echo "hand-off: $1-$2 $4 failed"; exit 1)
+
+# $1 level, $2 revision
+define handoff_rules
+$(call handoff_dir,$1,$2)/$1.gds: $(call handoff_results,$1,$2)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(call handoff_abstract_files,$1,$2) &: $(call handoff_results,$1,$2)/6_final.odb flow/handoff_abstract.tcl
+	$$(call handoff_session,$1,$2,abstract,abstract,$(call handoff_abstract_files,$1,$2))
+endef
+
+# $1 level, $2 revision, $3 corner
+define handoff_corner_rules
+$(call handoff_corner_files,$1,$2,$3) &: $(call handoff_results,$1,$2)/6_final.odb constraints/$1.sdc flow/handoff_corner.tcl \
+	$(call handoff_libs,$1,$2,$3)
+	$$(call handoff_session,$1,$2,corner,corner_$3,$(call handoff_corner_files,$1,$2,$3),$$(HANDOFF_SETTINGS))
+
+$(call handoff_corner_files,$1,$2,$3): private HANDOFF_SETTINGS = HANDOFF_CORNER=$3 HANDOFF_LIBS="$(call handoff_libs,$1,$2,$3)" \
+	HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SDC=constraints/$1.sdc
+endef
+
+# $1 level, $2 revision, $3 mode; the port budgets count from the tree on the slow corner's parasitics
+define handoff_mode_rules
+$(call handoff_dir,$1,$2)/$1_$3.sdc: $(call handoff_results,$1,$2)/6_final.odb constraints/$1.sdc flow/handoff_mode.tcl \
+	$(call handoff_dir,$1,$2)/$1_ss.spef $(call handoff_libs,$1,$2,ss)
+	$$(call handoff_session,$1,$2,mode,mode_$3,$$@,$$(HANDOFF_SETTINGS))
+
+$(call handoff_dir,$1,$2)/$1_$3.sdc: HANDOFF_SETTINGS = HANDOFF_MODE=$3 HANDOFF_LIBS="$(call handoff_libs,$1,$2,ss)" \
+	HANDOFF_SPEF=$(call handoff_dir,$1,$2)/$1_ss.spef HANDOFF_SDC=constraints/$1.sdc
+endef
+
+# every view of a set held to the routed DEF, the GDS and each other
+handoff_views = $(call handoff_dir,$1,$2)/$1.gds $(call handoff_abstract_files,$1,$2) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner_files,$1,$2,$(corner))) \
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_dir,$1,$2)/$1_$(mode).sdc)
+handoff_block_gds = $(foreach set,$(call handoff_blocks,$1,$2),$(HANDOFF_OUT)/$(set)/$(call handoff_level,$(set)).gds)
+handoff_check = $(HANDOFF_PY) flow/handoff_check.py --name $1 --label $1-$2 --def $(call handoff_results,$1,$2)/6_final.def \
+	--lef $(call handoff_dir,$1,$2)/$1.lef --gds $(call handoff_dir,$1,$2)/$1.gds --lyt $(HANDOFF_LYT) \
+	--netlist $(call handoff_dir,$1,$2)/$1.v --power-netlist $(call handoff_dir,$1,$2)/$1_power.v \
+	$(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(call handoff_dir,$1,$2)/$1_$(corner).lib \
+	  --spef $(corner)=$(call handoff_dir,$1,$2)/$1_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(call handoff_dir,$1,$2)/$1_$(mode).sdc) \
+	$(foreach edge,west north south east,--pins $(edge)=$(call handoff_dir,$1,$2)/$1_pins_$(edge).csv) \
+	$(foreach lib,$(call handoff_libs,$1,$2,ss),--cell-liberty $(lib)) \
+	$(foreach set,$(call handoff_blocks,$1,$2),--block $(call handoff_level,$(set))=$(HANDOFF_OUT)/$(set)/$(call handoff_level,$(set)).gds)
+
+define handoff_check_rules
+$(call handoff_logs,$1,$2)/views_check.log: $(call handoff_views,$1,$2) $(call handoff_block_gds,$1,$2) \
+	$(call handoff_results,$1,$2)/6_final.def flow/handoff_check.py flow/handoff_layout.py
+	@mkdir -p $$(@D)
+	@$(call handoff_check,$1,$2) > $$@.running 2>&1; status=$$$$?; \
+	grep -E "^(FAULT|note|HANDOFF)" $$@.running; \
+	if [ $$$$status -ne 0 ]; then mv $$@.running $$@.failed; echo "see $$@.failed"; exit 1; fi; \
+	mv $$@.running $$@
+endef
+
+$(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_rules,$(call handoff_level,$(set)),$(lastword $(subst -, ,$(set))))))
+$(foreach set,$(HANDOFF_SETS),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(eval $(call handoff_corner_rules,$(call handoff_level,$(set)),$(lastword $(subst -, ,$(set))),$(corner)))))
+$(foreach set,$(HANDOFF_SETS),$(foreach mode,$(HANDOFF_MODES), \
+	$(eval $(call handoff_mode_rules,$(call handoff_level,$(set)),$(lastword $(subst -, ,$(set))),$(mode)))))
+$(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_check_rules,$(call handoff_level,$(set)),$(lastword $(subst -, ,$(set))))))
+
+.PHONY: handoff
+handoff: $(foreach set,$(HANDOFF_SETS),$(call handoff_logs,$(call handoff_level,$(set)),$(lastword $(subst -, ,$(set))))/views_check.log)
+	@echo "hand-off views of $(HANDOFF_SETS) in $(HANDOFF_OUT), every set checked"
