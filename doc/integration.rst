@@ -42,42 +42,55 @@ will be measured again on the outlines above.
 Views
 -----
 
-``make handoff`` builds the hand-off views into ``build/handoff/`` from the
-routed layouts after their ECO rounds. The views are built for five layouts:
-``gunwale_nmt`` rev A and rev B, ``nmt_bank`` (one layout for both revisions),
-and ``nmt_msg_engine`` rev A and rev B.
+``make handoff`` builds the hand-off views from the routed layouts after their
+ECO rounds, one folder for each of five layouts: ``gunwale_nmt-base``,
+``gunwale_nmt-revb``, ``nmt_bank-base`` (one layout for both revisions),
+``nmt_msg_engine-base`` and ``nmt_msg_engine-revb``, under ``build/handoff/``.
+In each folder the files are named after the level (``LEVEL`` below).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
+     - Files
      - How it is written
    * - GDS
-     - The merged layout, with the standard cells and, at the top, the
-       partitions streamed in
-     - the GDS merge of the layout flow
+     - ``LEVEL.gds``
+     - the merged GDS of the layout flow, the top's with its partitions'
+       layouts streamed in
    * - LEF
-     - Abstract with the outline, the signal and supply pins and the
-       obstructions
-     - from the routed database
-   * - Liberty
-     - Timing model at SS, TT and FF
-     - one corner per session, on the routed database and its parasitics
+     - ``LEVEL.lef``
+     - abstract of the routed database, with its outline, signal and supply
+       pins and obstructions
    * - Verilog
-     - The routed netlist, once with supply pins and once without
-     - from the routed database
+     - ``LEVEL.v``, ``LEVEL_power.v``
+     - the routed netlist, without and with supply pins
    * - SPEF
-     - Parasitics of the routed nets, one file per corner
-     - extraction of the routed database
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - extracted from the routed database with the PDK's extraction rules,
+       one corner per session
+   * - Liberty
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing model of one corner per session, on that corner's parasitics,
+       with the functional constraints less their input drivers and with
+       propagated clocks. The top's is timed with its partitions' own
+       hand-off views.
    * - SDC
-     - Constraints of mode ``func`` and of mode ``shift``
-     - written by the place-and-route program with the constraints of that
-       mode read
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - written by the timer from the level's constraints in that mode, with
+       the clock tree built and the slow corner's parasitics, so that the
+       port delays' reference pins are resolved and no helper is sourced
    * - Pin order
-     - One file per edge, each pin with its layer, position and place in the
-       order
-     - from the routed database
+     - ``LEVEL_pins_west.csv``, ``LEVEL_pins_north.csv``,
+       ``LEVEL_pins_south.csv``, ``LEVEL_pins_east.csv``
+     - every signal pin with its layer, its position along the edge (the
+       middle of its shape, in um) and its place in the order, from south to
+       north on the west and east edges and from west to east on the north
+       and south edges
+
+The Liberty views hold functional mode only. Each set is then held to its
+routed DEF, its GDS and its netlist by ``flow/handoff_check.py``, which fails
+the target on any fault. The views are not kept in the repository.
 
 The register files inside the partitions have no layout in the PDK. The GDS
 places each as an empty cell of the macro's name (``fakeregfile_128x64``,
@@ -185,7 +198,7 @@ engine's north edge. The other pins have the least size of their layer.
 The west and south pins are identical in both revisions and lie below
 y = 191.605 um, clear of the northmost 5% of rev A. The north pins keep their
 x positions and order and move down with the edge by 3.51 um in rev B. The
-floorplan check (``make check-revb_pins``) compares the two revisions on these
+rev B pin comparison (``make check-revb_pins``) holds the two revisions to these
 rules. It has run on the placed tops only, and the routed tops are not yet
 compared.
 
