@@ -29,31 +29,33 @@ Revisions and views
      - the same layout as rev A
      - 324.0 x 198.18
 
-``make handoff`` writes the views of each of the five layouts into
-``build/handoff/``. Every layout gets the same set.
+``make handoff`` writes the views of each of the five layouts into a folder of
+its own under ``build/handoff/`` and checks each set against its routed layout.
+Every layout gets the same set, named after its level (``LEVEL``).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Per layout
+     - Files per layout
    * - GDS, merged
-     - one
+     - ``LEVEL.gds``
    * - LEF abstract
-     - one
-   * - Liberty
-     - one each at SS, TT and FF
+     - ``LEVEL.lef``
    * - Verilog netlist
-     - one with supply pins, one without
+     - ``LEVEL.v`` without supply pins, ``LEVEL_power.v`` with them
+   * - Liberty
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
    * - SPEF
-     - one per corner
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
    * - SDC
-     - one each for ``func`` and ``shift``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
    * - Pin order
-     - one per edge
+     - ``LEVEL_pins_west.csv``, ``LEVEL_pins_north.csv``,
+       ``LEVEL_pins_south.csv``, ``LEVEL_pins_east.csv``
 
 The views are not kept in the repository. They are built again from the tagged
-commit.
+commit, and have not yet been built from the layouts of the release.
 
 Status
 ------
