@@ -79,7 +79,7 @@ In each folder the files are named after the level (``LEVEL`` below).
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - written by the timer from the level's constraints in that mode, with
        the clock tree built and the slow corner's parasitics, so that the
-       port delays' reference pins are resolved and no helper is sourced
+       port delays' reference pins are resolved and nothing else is sourced
    * - Pin order
      - ``LEVEL_pins_west.csv``, ``LEVEL_pins_north.csv``,
        ``LEVEL_pins_south.csv``, ``LEVEL_pins_east.csv``
@@ -468,7 +468,7 @@ the partitions' M6 supply pins. M8 and M9 straps of 1.6 um run at a pitch of
 north-south over the whole tile, 15 for each net, and are the tile's supply
 pins. The chip's bumps or its own top metal must land on them.
 
-The static IR drop limit of 3% per rail is shared out between the levels,
+The static IR drop limit of 3% per rail is divided between the levels,
 because their drops add: 2.0% in the top, from the M9 straps to the partitions'
 pins, and 1.0% inside each partition.
 
