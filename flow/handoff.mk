@@ -108,3 +108,31 @@ $(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_check_rules,$(call handoff_l
 .PHONY: handoff
 handoff: $(foreach set,$(HANDOFF_SETS),$(call handoff_logs,$(call handoff_level,$(set)),$(lastword $(subst -, ,$(set))))/views_check.log)
 	@echo "hand-off views of $(HANDOFF_SETS) in $(HANDOFF_OUT), every set checked"
+
+# a view set with one fault for each part of the check, and one with a view missing
+HANDOFF_CASE := tests/cases/handoff_views
+handoff_case_check = $(HANDOFF_PY) flow/handoff_check.py --name case_top --label case --def $(HANDOFF_CASE)/case_top.def \
+	--lef $(HANDOFF_CASE)/case_top.lef --gds $(HANDOFF_CASE)/case_top.gds.txt --lyt $(HANDOFF_LYT) \
+	--netlist $(HANDOFF_CASE)/case_top.v --power-netlist $(HANDOFF_CASE)/case_top_power.v \
+	--liberty ss=$(HANDOFF_CASE)/case_top_ss.lib --spef ss=$(HANDOFF_CASE)/$1 --sdc func=$(HANDOFF_CASE)/case_top_func.sdc \
+	$(foreach edge,west north south east,--pins $(edge)=$(HANDOFF_CASE)/case_top_pins_$(edge).csv) \
+	$(foreach lib,$(call handoff_cell_libs,ss) $(HANDOFF_CASE)/case_part.lib,--cell-liberty $(lib)) \
+	--block case_part=$(HANDOFF_CASE)/case_part.gds.txt
+
+.PHONY: check-handoff_views-case
+check-handoff_views-case:
+	@mkdir -p $(HANDOFF_OUT)/cases; log=$(HANDOFF_OUT)/cases/handoff_views.log; \
+	if $(call handoff_case_check,case_top_ss.spef) > $$log 2>&1; then \
+	  cat $$log; echo "handoff_check.py passed $(HANDOFF_CASE), whose views are faulty"; exit 1; fi; \
+	for fault in "the LEF's size (0 0 10 8.5) is not the DEF's die" "1 LEF pins differ from the DEF in use, layer or rectangle, such as y" \
+	    "1 LEF pins have rectangles that the GDS lacks, such as y" "1 LEF pins have no label in the GDS, such as y" \
+	    "the DEF routes on M3, which the LEF does not obstruct" "north edge: the orders do not count 1 to 2" \
+	    "the pin orders lack 1 (b) signal pins" "cell case_part in the GDS differs" \
+	    "ss: the Liberty view lacks 1 (b) ports" "ss: the SPEF lacks a D_NET for 1 (b) loaded nets" \
+	    "func: the SDC runs source (line 1)"; do \
+	  grep -q -F "FAULT $$fault" $$log || { cat $$log; echo "handoff_check.py missed: $$fault"; exit 1; }; \
+	done; \
+	if $(call handoff_case_check,case_top_tt.spef) > $$log 2>&1; then \
+	  cat $$log; echo "handoff_check.py passed without the SPEF view"; exit 1; fi; \
+	grep -q "HANDOFF VIEWS FAIL case: cannot check, .*case_top_tt.spef is missing" $$log || { cat $$log; exit 1; }; \
+	echo "handoff_check.py failed $(HANDOFF_CASE) on each faulty view and on a missing one, as it must"

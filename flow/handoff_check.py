@@ -48,6 +48,11 @@ def sample(names, count=3):
     return ", ".join(names[:count]) + (f" and {len(names) - count} more" if len(names) > count else "")
 
 
+def differences(*parts):
+    """Join the named lists that are not empty, as in 'lacks b and adds c'."""
+    return " and ".join(f"{verb} {len(names)} ({sample(names)})" for verb, names in parts if names)
+
+
 def edge_of(die, box):
     x0, y0, x1, y1 = die
     touched = [edge for edge, hit in (("west", box[0] == x0), ("east", box[2] == x1),
@@ -80,7 +85,7 @@ def check_pins(check, name, design, abstract, gds, layers):
     lost = set(design.pins) - set(lef_pins)
     added = set(lef_pins) - set(design.pins)
     check.expect(not lost and not added, f"the LEF has the DEF's {len(design.pins)} pins",
-                 f"the LEF lacks {len(lost)} pins of the DEF ({sample(lost)}) and adds {len(added)} ({sample(added)})")
+                 "the LEF " + differences(("lacks", lost), ("adds", added)) + " pins of the DEF")
 
     differ = [pin for pin in set(design.pins) & set(lef_pins)
               if (design.pins[pin]["use"], design.pins[pin]["shapes"]) != (lef_pins[pin]["use"], lef_pins[pin]["shapes"])]
@@ -184,7 +189,7 @@ def check_pin_orders(check, design, files):
     lost = set(expected) - set(seen)
     twice = [pin for pin, count in seen.items() if count > 1]
     check.expect(not lost and not twice, "every signal pin stands once in the pin orders",
-                 f"the pin orders lack {len(lost)} pins ({sample(lost)}) and repeat {len(twice)} ({sample(twice)})")
+                 "the pin orders " + differences(("lack", lost), ("repeat", twice)) + " signal pins")
     check.expect(not wrong, "the pin orders give each pin's edge, layer and position as the DEF does",
                  f"{len(wrong)} pin-order rows differ from the DEF, such as {sample(wrong)}")
 
@@ -266,8 +271,7 @@ def check_liberty(check, name, views, plain_ports, power_ports):
         lost = set(plain_ports) - set(pins)
         added = set(pins) - set(plain_ports)
         check.expect(not lost and not added, f"{corner}: Liberty pins are the netlist's {len(plain_ports)} ports",
-                     f"{corner}: the Liberty view lacks {len(lost)} ports ({sample(lost)})"
-                     f" and adds {len(added)} ({sample(added)})")
+                     f"{corner}: the Liberty view " + differences(("lacks", lost), ("adds", added)) + " ports of the netlist")
         turned = [pin for pin in set(pins) & set(plain_ports) if pins[pin] != plain_ports[pin]]
         check.expect(not turned, f"{corner}: every Liberty pin has the netlist's direction",
                      f"{corner}: {len(turned)} Liberty pins differ in direction, such as {sample(turned)}")
@@ -341,8 +345,8 @@ def check_parasitics(check, name, views, loaded):
                 repeated.append(min(members))
         check.expect(not missing and not repeated,
                      f"{corner}: one D_NET for each of the {len(loaded)} loaded nets ({len(nets)} D_NETs)",
-                     f"{corner}: {len(missing)} loaded nets have no D_NET ({sample(missing)})"
-                     f" and {len(repeated)} have several ({sample(repeated)})")
+                     f"{corner}: the SPEF " + differences(("lacks a D_NET for", missing), ("repeats the D_NET of", repeated))
+                     + " loaded nets")
 
 
 def check_constraints(check, name, views):

@@ -1,0 +1,21 @@
+library (case_part_ss) {
+  time_unit : "1ps";
+  capacitive_load_unit (1,fF);
+  cell ("case_part") {
+    pg_pin("VDD") {
+      pg_type : primary_power;
+      voltage_name : "VDD";
+    }
+    pg_pin("VSS") {
+      pg_type : primary_ground;
+      voltage_name : "VSS";
+    }
+    pin("in") {
+      direction : input;
+      capacitance : 0.6;
+    }
+    pin("out") {
+      direction : output;
+    }
+  }
+}
