@@ -21,7 +21,9 @@ PLAN_INPUTS_nmt_bank := nmt_bank
 PLAN_INPUTS_nmt_msg_engine := nmt_bank nmt_msg_engine
 PLAN_INPUTS_gunwale_nmt := nmt_bank nmt_msg_engine
 
-# one layout run per level and revision, in the flow scripts' own folders
+# one layout run per level and revision, in the flow scripts' own folders; the thread count is
+# fixed, since the placer and router give the same layout again only at the same count
+FLOW_CORES := 4
 ORFS_PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
@@ -35,7 +37,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_DIR=$(CURDIR)/flow LEVEL_PLAN_DIR=$(CURDIR)/$(call plan_dir,$1,$2) \
 	LEVEL_NETLIST=$(CURDIR)/$(FLOW_BUILD)/$1/synth/netlist.v \
 	LEVEL_SDC=$(CURDIR)/$(call level_sdc,$1) \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	TOP_BANK_VIEWS=$(CURDIR)/$(call view_dir,nmt_bank,base) TOP_ENGINE_VIEWS=$(CURDIR)/$(call view_dir,nmt_msg_engine,$2) \
 	PNR_SETTINGS_TCL=$(if $(filter $1,$(PNR_SETTINGS_LEVELS)),$(PNR_SETTINGS_TCL)) \
@@ -182,27 +184,69 @@ check-floorplan-case:
 	grep -q "FAULT pin clk_core on the west edge" $(FLOW_BUILD)/floorplan_bad_sram.log && \
 	echo "check_floorplan.py failed $$case on its SRAM orientation and pin side, as it must"
 
-# every level from its netlist through the ECO round to GDS and its views, partitions
-# first, since the top is synthesized and placed with their views
+# every level from its netlist through the ECO rounds to GDS and its views: the partitions side by
+# side, the top's synthesis once the partitions' views exist, and each top after its own engine
+LAYOUT_JOBS ?= 4
 LAYOUT_STEPS := nmt_bank-base nmt_msg_engine-base nmt_msg_engine-revb gunwale_nmt-base gunwale_nmt-revb
-.PHONY: layout
-layout:
-	@for step in $(LAYOUT_STEPS); do \
-	  $(MAKE) --no-print-directory eco-$$step || exit 1; \
-	  case $$step in gunwale_nmt-*) ;; *) $(MAKE) --no-print-directory views-$$step || exit 1 ;; esac; \
-	done
+STEP_LOGS := build/steps
+step_clock = echo "$1,$$(date +%s)" >> $(STEP_LOGS)/times.csv
 
-# the whole sign-off run of every level and revision, one at a time, each in a folder of its
-# own, then the project's own checks; every verdict is printed and a failed one fails the target
-SIGNOFF_LAYOUT_RUNS := nmt_bank nmt_msg_engine nmt_msg_engine-revb gunwale_nmt gunwale_nmt-revb
+.PHONY: layout $(foreach step,$(LAYOUT_STEPS),layout-step-$(step)) layout-step-gunwale_nmt-synth
+layout:
+	@mkdir -p $(STEP_LOGS)
+	$(MAKE) --no-print-directory -j $(LAYOUT_JOBS) $(foreach step,$(LAYOUT_STEPS),layout-step-$(step))
+
+layout-step-nmt_bank-base layout-step-nmt_msg_engine-base layout-step-nmt_msg_engine-revb: layout-step-%:
+	@mkdir -p $(STEP_LOGS); $(call step_clock,layout $* start)
+	$(MAKE) --no-print-directory eco-$* views-$* > $(STEP_LOGS)/layout-$*.log 2>&1 || (tail -20 $(STEP_LOGS)/layout-$*.log; exit 1)
+	@$(call step_clock,layout $* end)
+
+layout-step-gunwale_nmt-synth: layout-step-nmt_bank-base layout-step-nmt_msg_engine-base
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/gunwale_nmt/synth/netlist.v NUM_CORES=$(FLOW_CORES) > $(STEP_LOGS)/synth-gunwale_nmt.log 2>&1 \
+	  || (tail -20 $(STEP_LOGS)/synth-gunwale_nmt.log; exit 1)
+
+layout-step-gunwale_nmt-base: layout-step-gunwale_nmt-synth
+layout-step-gunwale_nmt-revb: layout-step-gunwale_nmt-synth layout-step-nmt_msg_engine-revb
+layout-step-gunwale_nmt-base layout-step-gunwale_nmt-revb: layout-step-%:
+	@$(call step_clock,layout $* start)
+	$(MAKE) --no-print-directory eco-$* > $(STEP_LOGS)/layout-$*.log 2>&1 || (tail -20 $(STEP_LOGS)/layout-$*.log; exit 1)
+	@$(call step_clock,layout $* end)
+
+# The whole sign-off run of every level and revision, each in a folder of its own, as the tops'
+# configuration finds the partitions' reports. A partition's run starts once its layout is done, a
+# top's once its layout and its partitions' runs are, and the two tops' runs one after the other for
+# memory. A run's verdict is kept and the others go on; the target fails at the end if any failed.
+SIGNOFF_FLAGS ?=
+signoff_step_run = signoff run signoff/$(firstword $(subst -, ,$1)).toml \
+	$(if $(filter nmt_bank-%,$1),,-D variant=$(lastword $(subst -, ,$1))) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	--out $(SIGNOFF_RUNS)/layout-$1
+
+.PHONY: $(foreach step,$(LAYOUT_STEPS),signoff-step-$(step)) signoff-steps
+$(foreach step,$(LAYOUT_STEPS),signoff-step-$(step)): signoff-step-%: layout-step-%
+	@mkdir -p $(SIGNOFF_RUNS); $(call step_clock,signoff $* start)
+	@$(call signoff_step_run,$*) > $(SIGNOFF_RUNS)/layout-$*.log 2>&1; \
+	  tail -n 1 $(SIGNOFF_RUNS)/layout-$*.log > $(SIGNOFF_RUNS)/layout-$*.verdict; \
+	  echo "$*: $$(cat $(SIGNOFF_RUNS)/layout-$*.verdict)"
+	@$(call step_clock,signoff $* end)
+
+signoff-step-gunwale_nmt-base: signoff-step-nmt_bank-base signoff-step-nmt_msg_engine-base
+signoff-step-gunwale_nmt-revb: signoff-step-nmt_bank-base signoff-step-nmt_msg_engine-revb | signoff-step-gunwale_nmt-base
+
+signoff-steps: $(foreach step,$(LAYOUT_STEPS),signoff-step-$(step))
+
+# make layout, every whole sign-off run, then the project's own checks on the routed layouts;
+# every verdict and each step's time is printed, and the target fails unless all pass
 .PHONY: signoff
-signoff: layout
-	@mkdir -p $(SIGNOFF_RUNS); rm -f $(SIGNOFF_RUNS)/layout.failed; \
-	for name in $(SIGNOFF_LAYOUT_RUNS); do \
-	  level=$${name%%-*}; variant=$$(echo $$name | sed -n 's/^[^-]*-//p'); \
-	  signoff run signoff/$$level.toml $${variant:+-D variant=$$variant} -j $(NUM_CORES) \
-	    --out $(SIGNOFF_RUNS)/layout-$$name > $(SIGNOFF_RUNS)/layout-$$name.log 2>&1 || echo $$name >> $(SIGNOFF_RUNS)/layout.failed; \
-	  echo "$$name: $$(tail -n 1 $(SIGNOFF_RUNS)/layout-$$name.log)"; \
-	done
-	$(MAKE) --no-print-directory checks
-	@test ! -s $(SIGNOFF_RUNS)/layout.failed || (echo "sign-off failed: $$(cat $(SIGNOFF_RUNS)/layout.failed)"; exit 1)
+signoff:
+	@mkdir -p $(STEP_LOGS) $(SIGNOFF_RUNS); rm -f $(STEP_LOGS)/times.csv $(SIGNOFF_RUNS)/layout-*.verdict; \
+	$(call step_clock,make signoff start)
+	@$(MAKE) --no-print-directory -k -j $(LAYOUT_JOBS) signoff-steps; echo "layouts and sign-off runs ended with status $$?"
+	@$(call step_clock,checks start); $(MAKE) --no-print-directory checks > $(STEP_LOGS)/checks.log 2>&1; \
+	  echo $$? > $(STEP_LOGS)/checks.status; $(call step_clock,checks end); cat $(STEP_LOGS)/checks.log
+	@$(call step_clock,make signoff end); python3 flow/step_times.py $(STEP_LOGS)/times.csv
+	@failed=""; for step in $(LAYOUT_STEPS); do \
+	  grep -qx "SIGNOFF PASS" $(SIGNOFF_RUNS)/layout-$$step.verdict 2>/dev/null || failed="$$failed $$step"; \
+	done; \
+	test "$$(cat $(STEP_LOGS)/checks.status)" = 0 || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: not passed:$$failed"; exit 1; fi; \
+	echo "make signoff: SIGNOFF PASS at every level and revision, and every check passed"

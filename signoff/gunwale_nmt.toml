@@ -10,6 +10,9 @@ bank_views = "build/flow/nmt_bank/views-base"
 engine_views = "build/flow/nmt_msg_engine/views-$variant"
 bank_results = "build/flow/nmt_bank/results/asap7/nmt_bank/base"
 engine_results = "build/flow/nmt_msg_engine/results/asap7/nmt_msg_engine/$variant"
+# each partition's whole run, as make signoff names it
+bank_signoff = "build/signoff-runs/layout-nmt_bank-base"
+engine_signoff = "build/signoff-runs/layout-nmt_msg_engine-$variant"
 
 [files]
 synth = "$build/synth/netlist.v"
@@ -35,12 +38,14 @@ to_ns = "workload_end_ns"
 name = "nmt_bank"
 lef = "$bank_views/nmt_bank.lef"
 gds = "$bank_results/6_final.gds"
+report = "$bank_signoff/report.json"
 lib = { slow = "$bank_views/nmt_bank_slow.lib", typical = "$bank_views/nmt_bank_typical.lib", fast = "$bank_views/nmt_bank_fast.lib" }
 
 [[macro]]
 name = "nmt_msg_engine"
 lef = "$engine_views/nmt_msg_engine.lef"
 gds = "$engine_results/6_final.gds"
+report = "$engine_signoff/report.json"
 lib = { slow = "$engine_views/nmt_msg_engine_slow.lib", typical = "$engine_views/nmt_msg_engine_typical.lib", fast = "$engine_views/nmt_msg_engine_fast.lib" }
 
 # register files inside the partitions
