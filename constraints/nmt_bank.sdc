@@ -11,9 +11,10 @@ switch $mode {
         set core_period 909
         set core_setup_margin 27
         set from_register 450
-        set from_arbiter 550
-        set to_spine 600
-        set test_budget 450
+        set from_arbiter 560
+        set to_spine 702
+        set reset_budget 450
+        set scan_budget 620
         set driver BUFx4_ASAP7_75t_L
     }
     shift {
@@ -22,7 +23,8 @@ switch $mode {
         set from_register 3000
         set from_arbiter 3000
         set to_spine 3000
-        set test_budget 3000
+        set reset_budget 3000
+        set scan_budget 3000
         set driver BUFx2_ASAP7_75t_L
     }
     default {
@@ -78,9 +80,13 @@ set spine_outputs [get_ports {req_ready rsp_valid rsp_data* rsp_last rsp_error r
 set_output_delay {*}$core -max $to_spine $spine_outputs
 set_output_delay {*}$core -min 0 $spine_outputs
 
-# synchronized reset and scan
-set test_inputs [get_ports {rst_core_n scan_en test_mode scan_in*}]
-set_input_delay {*}$core -max $test_budget $test_inputs
+# synchronized reset from the spine's synchronizer
+set_input_delay {*}$core -max $reset_budget [get_ports rst_core_n]
+set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+
+# test controls and scan, straight from and to the tile's pins and their 500 ps
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -max $scan_budget $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max $to_spine [get_ports scan_out*]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

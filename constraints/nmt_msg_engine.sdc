@@ -10,11 +10,12 @@ switch $mode {
     func {
         set core_period 909
         set core_setup_margin 27
-        set link_budget 360
+        set link_budget 375
         set from_register 450
-        set from_arbiter 550
+        set from_arbiter 560
         set to_spine 600
-        set test_budget 450
+        set reset_budget 450
+        set scan_budget 620
         set driver BUFx4_ASAP7_75t_L
     }
     shift {
@@ -24,7 +25,8 @@ switch $mode {
         set from_register 3000
         set from_arbiter 3000
         set to_spine 3000
-        set test_budget 3000
+        set reset_budget 3000
+        set scan_budget 3000
         set driver BUFx2_ASAP7_75t_L
     }
     default {
@@ -32,7 +34,7 @@ switch $mode {
     }
 }
 set load 4.0
-set reset_bound 660
+set reset_bound 675
 
 # clk_core, free-running
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -105,15 +107,19 @@ set_output_delay {*}$core -min 0 $spine_outputs
 set_input_delay {*}$core -max $from_register [get_ports {own_x* own_y*}]
 set_input_delay {*}$core -min 0 [get_ports {own_x* own_y*}]
 
-# synchronized reset and scan
-set test_inputs [get_ports {rst_core_n scan_en test_mode scan_in*}]
-set_input_delay {*}$core -max $test_budget $test_inputs
+# synchronized reset from the spine's synchronizer
+set_input_delay {*}$core -max $reset_budget [get_ports rst_core_n]
+set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+
+# test controls and scan, straight from and to the tile's pins and their 500 ps
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -max $scan_budget $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max $to_spine [get_ports scan_out*]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # The raw core reset pin only forces the link valid and credit outputs low. It is asynchronous, so the
-# path is bounded (300 ps inside, behind the 360 ps link budget) instead of timed against clk_core. The
+# path is bounded (300 ps inside, behind the 375 ps link budget) instead of timed against clk_core. The
 # zero input delay only marks the pin as constrained. It takes no reference pin, so that the bound counts from
 # the pin's edge and not from the clock tree's latency.
 set_input_delay -clock clk_core 0 [get_ports rst_core_async_n]

@@ -126,17 +126,29 @@ gives each kind of port this share of the cycle outside the partition:
    * - Kind of port
      - Outside (delay)
      - Inside
-   * - Registered output to the spine
+   * - Bank output, registered, into the crossbars
+     - 702 ps
+     - 180 ps, clock to pin
+   * - Engine output, registered, to the spine
      - 600 ps
      - 282 ps, clock to pin
    * - Input from a spine register
      - 450 ps
      - 432 ps, pin to register
    * - Input behind a spine arbiter or crossbar
-     - 550 ps
-     - 332 ps, pin to register
+     - 560 ps
+     - 322 ps, pin to register
+   * - Scan ports and test controls, from and to the tile's pins
+     - 620 ps
+     - 262 ps
 
-The shares close on every path that crosses a partition edge:
+The shares close on every path that crosses a partition edge. The top's share
+was first 268 ps on the paths from a bank through the response arbiter or
+crossbar into another partition, but the routed top (r38) took 351.7 ps from
+bank 1's ``rsp_valid`` to the engine's ``net_rsp_op`` and 368.7 ps from bank 1's
+``rsp_src`` to bank 0's ``rsp_ready``, and passed only because the banks drove
+their outputs in 150 to 165 ps of their 282 ps. The bank's outputs now have
+180 ps, and the receivers 322 ps.
 
 .. list-table::
    :header-rows: 1
@@ -146,51 +158,61 @@ The shares close on every path that crosses a partition edge:
      - Top
      - Destination
    * - Bank response to a core port's response register
-     - 282 (bank)
-     - 600
+     - 180 (bank)
+     - 702
      -
    * - Delivery register to a bank
      -
      - 450
      - 432 (bank)
-   * - Bank ``rsp_valid`` through the response arbiter to that bank's ``rsp_ready``
-     - 282 (bank)
-     - 268
-     - 332 (bank)
+   * - Bank ``rsp_valid`` or ``rsp_src`` through the response arbiter to any bank's ``rsp_ready``
+     - 180 (bank)
+     - 380
+     - 322 (bank)
    * - Bank ``req_ready`` through the request arbiter to ``net_req_ready``
-     - 282 (bank)
-     - 268
-     - 332 (engine)
+     - 180 (bank)
+     - 380
+     - 322 (engine)
    * - Bank response through the response crossbar to ``net_rsp_*``
-     - 282 (bank)
-     - 268
-     - 332 (engine)
+     - 180 (bank)
+     - 380
+     - 322 (engine)
    * - Engine ``net_req_*`` through the request crossbar to a delivery register
      - 282 (engine)
      - 600
      -
    * - Port stage skid buffer through the arbiter to ``out_req_*``
      -
-     - 550
-     - 332 (engine)
+     - 560
+     - 322 (engine)
    * - Engine ``port*_rsp_*`` to a core port's response register
      - 282 (engine)
      - 600
      -
+   * - Tile ``scan_in`` to a partition's first scan flop
+     - 500 (tile pin)
+     - 120
+     - 262 (partition)
+   * - A partition's last scan flop to tile ``scan_out``
+     - 262 (partition)
+     - 120
+     - 500 (tile pin)
 
 The message engine's link ports connect straight to the top's link pins at the
-engine's west end. They get the top's 330 ps plus 30 ps for the top's wire and
-buffer between the two pins, so 360 ps each way, leaving 909 - 360 - 27 = 522 ps
-inside the engine. ``own_x`` and ``own_y`` come from the ``OWNER_MAP`` register and
-count as inputs from a spine register.
+engine's west end. They get the top's 330 ps plus 45 ps for the top's wire and
+buffer across the link column (38.6 ps measured in r38), so 375 ps each way,
+leaving 909 - 375 - 27 = 507 ps inside the engine. ``own_x`` and ``own_y`` come
+from the ``OWNER_MAP`` register and count as inputs from a spine register.
 
-The synchronized reset ``rst_core_n``, the test controls and ``scan_in`` of a
-partition come from the top's reset synchronizer and test pins and are budgeted
-as inputs from a spine register (450 ps). ``scan_out`` is budgeted as a
-registered output (600 ps). In shift mode every partition port has 3000 ps, the
-top's 2500 ps plus 500 ps for the top's own scan wiring. Partition inputs are
-driven by ``BUFx4_ASAP7_75t_L`` in functional mode and ``BUFx2_ASAP7_75t_L`` in
-shift, and every output carries 4 fF, as at the top.
+The synchronized reset ``rst_core_n`` of a partition comes from the top's reset
+synchronizer and is budgeted as an input from a spine register (450 ps). The
+scan ports and test controls run straight to the tile's pins, whose budget is
+500 ps, and the top's wire and buffers between the two pins take up to 120 ps
+(119.7 ps to the engine's ``scan_out`` in r38), so these partition ports have
+620 ps outside. In shift mode every partition port has 3000 ps, the top's
+2500 ps plus 500 ps for the top's own scan wiring. Partition inputs are driven
+by ``BUFx4_ASAP7_75t_L`` in functional mode and ``BUFx2_ASAP7_75t_L`` in shift,
+and every output carries 4 fF, as at the top.
 
 These budgets stand as ``[[timing.port]]`` entries in ``signoff/nmt_bank.toml``
 and ``signoff/nmt_msg_engine.toml``, beside the specification's clock limits.
@@ -225,8 +247,8 @@ them.
      - ``set_max_delay 900 -ignore_clock_latency`` between ``clk_core`` and ``clk_fabric`` both ways, with ``set_false_path -hold``
      - The clocks are asynchronous. Every path between them ends on a two-flop synchronizer or on data that the register handshake holds still, so it is bounded to one core period.
    * - nmt_msg_engine
-     - ``set_max_delay 660 -ignore_clock_latency`` from ``rst_core_async_n``, with ``set_false_path -hold`` and an input delay of 0
-     - The raw reset only forces the link valid and credit outputs low. With the 360 ps link budget this leaves 300 ps inside the engine. The top's 900 ps bound less its 330 ps link budget and those 300 ps leaves 270 ps for the top's wire from the reset pin on the south edge to the engine.
+     - ``set_max_delay 675 -ignore_clock_latency`` from ``rst_core_async_n``, with ``set_false_path -hold`` and an input delay of 0
+     - The raw reset only forces the link valid and credit outputs low. With the 375 ps link budget this leaves 300 ps inside the engine. The top's 900 ps bound less its 330 ps link budget, the 45 ps of the link column and those 300 ps leaves 225 ps for the top's wire from the reset pin on the south edge to the engine's reset pin, which stands over the middle channel so that the wire runs straight up it (257.5 ps when the pin stood at the engine's west end, r38).
 
 Clock domain crossings
 ----------------------

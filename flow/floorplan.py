@@ -368,8 +368,9 @@ def write_level(args, plan, tile):
         middle = tile.width / 2 - tile.engine_x
         corner = plan["nmt_msg_engine"]["link_corner_um"]
         span = plan["nmt_msg_engine"]["crossbar_span_um"]
-        pin_constraints += ["# scan ports over the tile's middle channel",
-                            "set scan [port_names {scan_in* scan_out*}]",
+        pin_constraints += ["# scan ports and resets over the tile's middle channel, where the reset and scan",
+                            "# pins of the tile are",
+                            "set scan [port_names {scan_in* scan_out* rst_core_n rst_core_async_n}]",
                             f"set_io_pin_constraint -region bottom:{fmt(middle - 16.0)}-{fmt(middle + 16.0)}"
                             " -pin_names $scan",
                             "",

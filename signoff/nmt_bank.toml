@@ -27,19 +27,26 @@ input_ns = [0.0, 0.45]
 [[timing.port]]
 name = "rsp_ready"
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = ["req_ready", "rsp_valid", "rsp_data", "rsp_last", "rsp_error", "rsp_op", "rsp_size", "rsp_src", "rsp_ctx", "busy"]
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.702]
 
-# synchronized reset, test controls and scan
+# test controls and scan, from and to the tile's pins
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.62]
+output_ns = [0.0, 0.62]
+
+# synchronized reset
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.702]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 

@@ -20,12 +20,12 @@ sdc = ["constraints/nmt_msg_engine.sdc"]
 name = "shift"
 sdc = ["constraints/nmt_msg_engine.sdc"]
 
-# router links, 30 ps inside the top's budget for the top's own wiring
+# router links, 45 ps inside the top's budget for the top's own wiring
 [[timing.port]]
 name = "link_*"
 modes = ["func"]
-input_ns = [0.0, 0.36]
-output_ns = [0.0, 0.36]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
@@ -33,9 +33,16 @@ load_ff = 4.0
 [[timing.port]]
 name = ["out_req_*", "net_req_ready", "net_rsp_*", "port0_rsp_ready", "port1_rsp_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.56]
 
-# registered outputs to the spine, OWNER_MAP, synchronized reset, test controls and scan
+# test controls and scan, from and to the tile's pins
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.62]
+output_ns = [0.0, 0.62]
+
+# registered outputs to the spine, OWNER_MAP and synchronized reset
 [[timing.port]]
 name = "*"
 modes = ["func"]
