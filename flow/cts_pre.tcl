@@ -82,5 +82,10 @@ if {[info exists ::env(CLOCK_ROOT)]} {
     incr x $step
   }
   detailed_placement
+
+  # held there: left free, later legalization and repair moved them up to 105 um away
+  foreach gate $root_gates {
+    $gate setPlacementStatus FIRM
+  }
   utl::report "Partition clock gates at the spine centre: [llength $root_gates]"
 }

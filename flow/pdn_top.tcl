@@ -15,7 +15,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # M7 over the whole tile, then M8 and M9, which carry only supply
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+# Ten M8 pairs at 21.0 um fit under the north edge of both revisions; at 21.6 um the northmost
+# pair fell off the rev B tile and 19 um of the engine hung on M7 alone.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
