@@ -191,22 +191,28 @@ LAYOUT_STEPS := nmt_bank-base nmt_msg_engine-base nmt_msg_engine-revb gunwale_nm
 STEP_LOGS := build/steps
 step_clock = echo "$1,$$(date +%s)" >> $(STEP_LOGS)/times.csv
 
-.PHONY: layout $(foreach step,$(LAYOUT_STEPS),layout-step-$(step)) layout-step-gunwale_nmt-synth
+.PHONY: layout $(foreach step,$(LAYOUT_STEPS),layout-step-$(step)) $(foreach level,$(LEVELS),layout-step-synth-$(level))
 layout:
 	@mkdir -p $(STEP_LOGS)
 	$(MAKE) --no-print-directory -j $(LAYOUT_JOBS) $(foreach step,$(LAYOUT_STEPS),layout-step-$(step))
 
+# one synthesis a level, ahead of the revisions that share its netlist
+layout-step-synth-gunwale_nmt: layout-step-nmt_bank-base layout-step-nmt_msg_engine-base
+$(foreach level,$(LEVELS),layout-step-synth-$(level)): layout-step-synth-%:
+	@mkdir -p $(STEP_LOGS); $(call step_clock,synthesis $* start)
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/$*/synth/netlist.v NUM_CORES=$(FLOW_CORES) > $(STEP_LOGS)/synth-$*.log 2>&1 \
+	  || (tail -20 $(STEP_LOGS)/synth-$*.log; exit 1)
+	@$(call step_clock,synthesis $* end)
+
+layout-step-nmt_bank-base: layout-step-synth-nmt_bank
+layout-step-nmt_msg_engine-base layout-step-nmt_msg_engine-revb: layout-step-synth-nmt_msg_engine
 layout-step-nmt_bank-base layout-step-nmt_msg_engine-base layout-step-nmt_msg_engine-revb: layout-step-%:
 	@mkdir -p $(STEP_LOGS); $(call step_clock,layout $* start)
 	$(MAKE) --no-print-directory eco-$* views-$* > $(STEP_LOGS)/layout-$*.log 2>&1 || (tail -20 $(STEP_LOGS)/layout-$*.log; exit 1)
 	@$(call step_clock,layout $* end)
 
-layout-step-gunwale_nmt-synth: layout-step-nmt_bank-base layout-step-nmt_msg_engine-base
-	$(MAKE) --no-print-directory $(FLOW_BUILD)/gunwale_nmt/synth/netlist.v NUM_CORES=$(FLOW_CORES) > $(STEP_LOGS)/synth-gunwale_nmt.log 2>&1 \
-	  || (tail -20 $(STEP_LOGS)/synth-gunwale_nmt.log; exit 1)
-
-layout-step-gunwale_nmt-base: layout-step-gunwale_nmt-synth
-layout-step-gunwale_nmt-revb: layout-step-gunwale_nmt-synth layout-step-nmt_msg_engine-revb
+layout-step-gunwale_nmt-base: layout-step-synth-gunwale_nmt
+layout-step-gunwale_nmt-revb: layout-step-synth-gunwale_nmt layout-step-nmt_msg_engine-revb
 layout-step-gunwale_nmt-base layout-step-gunwale_nmt-revb: layout-step-%:
 	@$(call step_clock,layout $* start)
 	$(MAKE) --no-print-directory eco-$* > $(STEP_LOGS)/layout-$*.log 2>&1 || (tail -20 $(STEP_LOGS)/layout-$*.log; exit 1)
