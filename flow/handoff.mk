@@ -1,7 +1,7 @@
 # hand-off to chip integration, from the routed databases of every level and revision
 #   make handoff                      GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF (SS, TT, FF), SDC by mode and pin orders of every level, each set checked
 #   make check-revb_pins              rev B top's pins and banks against rev A's, from their DEF, LEF abstracts and GDS
-#   make check-revb_pins-case         the pin comparison on a broken rev B, which must fail
+#   make check-revb_pins-case         the pin comparison on a rev B with moved, swapped and lost pins, which must fail
 #   make check-handoff_views-case     the view check on a broken view set, which must fail
 HANDOFF_OUT ?= build/handoff
 # the routed layouts, with {level} and {rev} filled in; a copy of them elsewhere can stand in
@@ -136,3 +136,32 @@ check-handoff_views-case:
 	  cat $$log; echo "handoff_check.py passed without the SPEF view"; exit 1; fi; \
 	grep -q "HANDOFF VIEWS FAIL case: cannot check, .*case_top_tt.spef is missing" $$log || { cat $$log; exit 1; }; \
 	echo "handoff_check.py failed $(HANDOFF_CASE) on each faulty view and on a missing one, as it must"
+
+# rev B pin comparison of the routed tops, from their DEF, the hand-off's LEF abstracts and their GDS;
+# $3 and $4 are the two layouts' paths without suffix, $8 the GDS suffix
+pins_revb = $(HANDOFF_PY) flow/pins_revb.py --name $1 --bank $2 --base-def $3.def --revb-def $4.def \
+	--base-lef $5 --revb-lef $6 --base-gds $3$8 --revb-gds $4$8 --bank-gds $7 --lyt $(HANDOFF_LYT)
+
+.PHONY: check-revb_pins check-revb_pins-case
+check-revb_pins: $(call handoff_dir,gunwale_nmt,base)/gunwale_nmt.lef $(call handoff_dir,gunwale_nmt,revb)/gunwale_nmt.lef
+	@mkdir -p $(HANDOFF_OUT)/logs; log=$(HANDOFF_OUT)/logs/revb_pins.log; \
+	$(call pins_revb,gunwale_nmt,nmt_bank,$(call handoff_results,gunwale_nmt,base)/6_final, \
+	  $(call handoff_results,gunwale_nmt,revb)/6_final,$(call handoff_dir,gunwale_nmt,base)/gunwale_nmt.lef, \
+	  $(call handoff_dir,gunwale_nmt,revb)/gunwale_nmt.lef,$(call handoff_results,nmt_bank,base)/6_final.gds,.gds) \
+	  > $$log 2>&1; \
+	status=$$?; cat $$log; exit $$status
+
+# a west pin moved, a north pair swapped, a south pin lost, and the bank moved with a changed cell
+check-revb_pins-case:
+	@mkdir -p $(HANDOFF_OUT)/cases; log=$(HANDOFF_OUT)/cases/revb_pins.log; case=tests/cases/checks_revb_pins; \
+	if $(call pins_revb,case_tile,case_bank,$$case/base,$$case/revb,$$case/base.lef,$$case/revb.lef,$$case/bank.gds.txt,.gds.txt) \
+	    > $$log 2>&1; then \
+	  cat $$log; echo "pins_revb.py passed $$case, whose rev B moves, swaps and loses pins"; exit 1; fi; \
+	for fault in "west DEF: 1 of 2 pins moved, w1" "west LEF: 1 of 2 pins moved, w1" \
+	    "north DEF: order differs from place 2, n1 in rev A and n2 in rev B" "north LEF: order differs from place 2" \
+	    "pins DEF: 1 lost, s1" "pins LEF: 1 lost, s1" "banks DEF: u_bank0 at (1 1) N in rev A, (2 1) N in rev B" \
+	    "banks GDS: case_bank at (1 1 5 4) N in rev A only" "bank GDS: the rev B top's case_bank differs"; do \
+	  grep -q -F "FAULT $$fault" $$log || { cat $$log; echo "pins_revb.py missed: $$fault"; exit 1; }; \
+	done; \
+	grep -q "^REV B PINS FAIL: 9 faults" $$log || { cat $$log; exit 1; }; \
+	echo "pins_revb.py failed $$case on the moved, swapped and lost pins and the moved bank, as it must"
