@@ -107,14 +107,17 @@ set_output_delay {*}$core -min 0 $spine_outputs
 set_input_delay {*}$core -max $from_register [get_ports {own_x* own_y*}]
 set_input_delay {*}$core -min 0 [get_ports {own_x* own_y*}]
 
-# synchronized reset from the spine's synchronizer
-set_input_delay {*}$core -max $reset_budget [get_ports rst_core_n]
-set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+# synchronized reset from the spine's synchronizer, and the test controls
+# The test controls hold still in functional mode, where sign-off holds them by case analysis, so
+# their functional budget only steers the flow's repair. At the tile pins' 620 ps it spent 2% of
+# the bank's area on the 5,608 loads of scan_en for a path that never switches in that mode.
+set control_inputs [get_ports {rst_core_n scan_en test_mode}]
+set_input_delay {*}$core -max $reset_budget $control_inputs
+set_input_delay {*}$core -min 0 $control_inputs
 
-# test controls and scan, straight from and to the tile's pins and their 500 ps
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core -max $scan_budget $test_inputs
-set_input_delay {*}$core -min 0 $test_inputs
+# scan chains, straight from and to the tile's pins and their 500 ps
+set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 

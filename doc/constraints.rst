@@ -138,7 +138,7 @@ gives each kind of port this share of the cycle outside the partition:
    * - Input behind a spine arbiter or crossbar
      - 560 ps
      - 322 ps, pin to register
-   * - Scan ports and test controls, from and to the tile's pins
+   * - Scan ports, from and to the tile's pins
      - 620 ps
      - 262 ps
 
@@ -206,10 +206,13 @@ from the ``OWNER_MAP`` register and count as inputs from a spine register.
 
 The synchronized reset ``rst_core_n`` of a partition comes from the top's reset
 synchronizer and is budgeted as an input from a spine register (450 ps). The
-scan ports and test controls run straight to the tile's pins, whose budget is
-500 ps, and the top's wire and buffers between the two pins take up to 120 ps
-(119.7 ps to the engine's ``scan_out`` in r38), so these partition ports have
-620 ps outside. In shift mode every partition port has 3000 ps, the top's
+scan ports run straight to the tile's pins, whose budget is 500 ps, and the
+top's wire and buffers between the two pins take up to 120 ps (119.7 ps to the
+engine's ``scan_out`` in r38), so these partition ports have 620 ps outside.
+``scan_en`` and ``test_mode`` keep 450 ps. They hold still in functional mode,
+where sign-off holds them by case analysis, so that budget only steers the
+flow's repair: at 620 ps the bank spent 2% of its area and raised its SLVT
+share from 0.8% to 8.7% for the 5,608 scan enable loads. In shift mode every partition port has 3000 ps, the top's
 2500 ps plus 500 ps for the top's own scan wiring. Partition inputs are driven
 by ``BUFx4_ASAP7_75t_L`` in functional mode and ``BUFx2_ASAP7_75t_L`` in shift,
 and every output carries 4 fF, as at the top.

@@ -34,9 +34,9 @@ name = ["req_ready", "rsp_valid", "rsp_data", "rsp_last", "rsp_error", "rsp_op",
 modes = ["func"]
 output_ns = [0.0, 0.702]
 
-# test controls and scan, from and to the tile's pins
+# scan chains, from and to the tile's pins
 [[timing.port]]
-name = ["scan_en", "test_mode", "scan_in", "scan_out"]
+name = ["scan_in", "scan_out"]
 modes = ["func"]
 input_ns = [0.0, 0.62]
 output_ns = [0.0, 0.62]

@@ -35,9 +35,9 @@ name = ["out_req_*", "net_req_ready", "net_rsp_*", "port0_rsp_ready", "port1_rsp
 modes = ["func"]
 input_ns = [0.0, 0.56]
 
-# test controls and scan, from and to the tile's pins
+# scan chains, from and to the tile's pins
 [[timing.port]]
-name = ["scan_en", "test_mode", "scan_in", "scan_out"]
+name = ["scan_in", "scan_out"]
 modes = ["func"]
 input_ns = [0.0, 0.62]
 output_ns = [0.0, 0.62]
