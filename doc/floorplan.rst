@@ -73,7 +73,7 @@ cross them, and the margins: 35.64 um. That least height and the estimated area
 at 55% set the engine's width of 205.2 um. Each revision's height is then its
 core area over that width, rounded to one row (0.27 um), because a step of two
 rows moves the engine's utilization by 0.7 points: 40.23 um in rev A and
-36.72 um in rev B, which leaves rev B a channel of 7.56 um above its SRAMs.
+36.72 um in rev B, which leaves rev B a channel of 7.64 um above its SRAMs.
 
 The rev B strip is the difference of the two heights, 3.51 um. It is 1.7% of
 the rev A tile's area (1,137 um² of 65,347 um²). Across the tile's width the
@@ -89,10 +89,10 @@ top has only M7, which runs north-south, so every east-west crossbar wire runs
 in the spine on M2, M4 and M6. A spine of 25 um left the global route with over
 59,000 tracks of overflow in its middle. The engine's origin is rounded up to
 0.192 um, a common multiple of the M4 and M6 pitches, so that its pins lie on
-the top's tracks, which makes the spine 38.16 um. The tile is 324.0 um wide,
-the nearest multiple of 0.432 um below the width at which this stack gives the
-planned aspect of 1.6 (325.1 um), and 201.69 um tall in rev A (aspect 1.61)
-and 198.18 um in rev B.
+the top's tracks, which makes the spine 38.16 um. The tile is 324.0 um wide
+(750 steps of 0.432 um), near the width at which this stack gives the planned
+aspect of 1.6 (325.1 um), and 201.69 um tall in rev A (aspect 1.61) and
+198.18 um in rev B.
 
 Placement in the tile
 ---------------------
@@ -118,10 +118,12 @@ The top has rows of its own in four places. The spine and the channels hold its
 logic. A column of 17.28 um west of the engine, from the spine to the north edge,
 holds the buffers of the router link ports, and a band of 3.24 um under the
 banks holds the buffers of the south ports (AHB-Lite, clocks, resets,
-interrupt, test and scan). With these rows every top port gets a buffer next to
-its pin. The corner east of the engine is 101.52 um wide. Its rows are cut away
-but for a strip of 3.24 um along the north edge, which holds the buffers of the
-core ports above it: with rows, the corner took most of the spine's logic, and
+interrupt, test and scan), so those ports get a buffer next to their pins. The
+corner east of the engine is 101.52 um wide. Its rows are cut away but for a
+strip of 3.24 um along the north edge, which holds the buffers of the core ports
+above it. The other core port pins stand over the engine, which holds no top
+cells, so their first cells are in the spine, about 40 um south, and their wires
+cross the engine on M7. With rows in the whole corner with rows, the corner took most of the spine's logic, and
 the crossbar wires into it overflowed the global route up to 871% at its one
 side open to the spine.
 
@@ -209,8 +211,10 @@ The partitions route on M1 to M6. Their grid has M1 and M2 rails, M5 straps
 (0.12 um at 5.4 um) and M6 straps (0.288 um at 5.4 um), and the M6 straps are
 the supply pins. The SRAMs take the M5 straps on their M4 rails. The top routes
 signals on M1 to M7 and uses M8 and M9 for supply only: M7 straps of 0.544 um at
-10.8 um over the whole tile join the partitions' M6 pins, and M8 and M9 straps
-of 1.6 um run at 21.6 um. The M9 straps are the tile's supply pins, fed from the
+10.8 um over the whole tile join the partitions' M6 pins. M8 straps of 1.6 um
+run at 21.0 um, ten pairs that fit under the north edge of both revisions (at
+21.6 um the northmost pair fell off the rev B tile and the north 19 um of the
+engine hung on M7 alone), and M9 straps of 1.6 um run at 21.6 um. The M9 straps are the tile's supply pins, fed from the
 bumps above them. The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um, and
 those from M8 to M9 0.114 um, because the default arrays break the via spacing
 rules.
@@ -236,7 +240,7 @@ its clock pin.
 Routing
 -------
 
-The core port pins on the north edge are 0.192 um deep, down to the engine's
+The core port pins on the north edge are 0.18 um deep, down to the engine's
 north edge. The least pin left the router one M6 track above the engine clear of
 the die's edge in rev B, and its via there broke the V6 cut spacing.
 

@@ -597,7 +597,7 @@ The engine's width comes from its lowest outline. It can be no lower than an
 SRAM, the channel above the pairs and the margins, 28.0 + 6.48 + 2 x 0.54 =
 35.56 um, or 35.64 um in rows, and the estimated area at 55% at that height
 gives the width of 205.2 um. Both revisions keep that width. At the routed area
-rev B is 36.72 um tall, which leaves a channel of 7.56 um above the SRAMs.
+rev B is 36.72 um tall, which leaves a channel of 7.64 um above the SRAMs.
 
 The tile's height is the stack of the south band, a bank, the spine and the
 engine, rounded up to a row of the top: 3.24 + 119.88 + 38.16 + 40.23 =
@@ -608,15 +608,17 @@ north-south, so every east-west crossbar wire runs in the spine on M2, M4 and
 M6, and a spine of 25 um left 59,037 tracks of global route overflow (Top
 routed, r29). The engine's origin is rounded up to 0.192 um (a multiple of the
 M4 and M6 pitches), which makes the spine 38.16 um. The tile width for an
-aspect of 1.6 solves to 325.1 um, and the tile takes 324.0 um, the nearest
-multiple of 0.432 um below.
+aspect of 1.6 solves to 325.1 um, and the tile keeps 324.0 um (750 steps of
+0.432 um), which gives 1.61.
 
 The top's own rows lie in the spine, the channels, the south band, the link
 column and the corner's north strip. The band holds the buffers of the south
-ports and the column those of the router links, so every top port has a buffer
-next to its pin (Top rows for the port buffers, r31 to r34). The corner's rows
-are cut away but for the north strip, which holds the buffers of the core ports
-above it. With rows there, the placer put most of the spine's logic into the
+ports and the column those of the router links, so those ports have a buffer
+next to their pins (Top rows for the port buffers, r31 to r34). The corner's
+rows are cut away but for the north strip, which holds the buffers of the core
+ports above it. The other core port pins stand over the engine, which holds no
+top cells, so their first cells are in the spine, about 40 um south, and their
+wires cross the engine on M7. With rows there, the placer put most of the spine's logic into the
 corner, and the global route overflowed by 100,611 tracks (Top routed, r28).
 
 Rev B strip
@@ -651,8 +653,8 @@ free.
    * - top
      - west
      - M4 and M6 in turn
-     - router links from y = 164.268 to 193.101 um, 0.3 um above the engine's
-       south edge and 0.3 um below the northmost 5% of rev A (193.401 um)
+     - router links from y = 161.58 to 191.305 um, 0.3 um above the engine's
+       south edge and 0.3 um below the northmost 5% of rev A (191.6055 um)
    * - top
      - north
      - M7
@@ -690,7 +692,7 @@ The west and south pins lie clear of the northmost 5% of rev A, so that rev B
 keeps them in place. The engine's crossbar pins face the middle of the spine,
 which all four banks reach alike. Placed by the engine's own logic they sat
 over bank 0, and a response from bank 3 missed the period by 82 ps (Partitions
-routed). The core port pins are 0.192 um deep, down to the engine's north edge.
+routed). The core port pins are 0.18 um deep, down to the engine's north edge.
 The pin orders are in the integration notes.
 
 Power grid
@@ -700,7 +702,9 @@ The partitions' grids have M1 and M2 rails, M5 straps (0.12 um at 5.4 um) and
 M6 straps (0.288 um at 5.4 um). The M6 straps are their supply pins, and the
 SRAMs take the M5 straps on their M4 supply rails. The top has M7 straps
 (0.544 um at 10.8 um) over the whole tile, which join the partitions' M6 pins
-through via stacks, and M8 and M9 straps (1.6 um at 21.6 um) for supply alone.
+through via stacks, and M8 straps (1.6 um at 21.0 um, ten pairs that fit under
+the north edge of both revisions) and M9 straps (1.6 um at 21.6 um) for supply
+alone.
 The M9 straps are the tile's supply pins, fed from a bump array that the
 integration notes assume.
 
@@ -853,11 +857,11 @@ Sizes and margins
    * - Engine height
      - 40.23 um in rev A at 50%, 36.72 um in rev B at 55%, at least 35.64 um
        for an SRAM, a 6.48 um channel and the margins
-     - 1.08 um of channel above the SRAMs in rev B
+     - 1.16 um more channel above the SRAMs in rev B (7.64 um)
    * - Spine
      - 38 um for the crossbar's east-west wires, 38.16 um on the engine's
        0.192 um origin grid
-     - 254 tracks of global route overflow left in rev A, no router marker
+     - 508 tracks of global route overflow left in rev A (r38), no router marker
        (Top routed)
    * - Rev B strip
      - 40.23 - 36.72 = 3.51 um, 1.7% of the tile
