@@ -69,7 +69,7 @@ $(call handoff_dir,$1,$2)/$1_$3.sdc: $(call handoff_results,$1,$2)/6_final.odb c
 	$(call handoff_dir,$1,$2)/$1_ss.spef $(call handoff_libs,$1,$2,ss)
 	$$(call handoff_session,$1,$2,mode,mode_$3,$$@,$$(HANDOFF_SETTINGS))
 
-$(call handoff_dir,$1,$2)/$1_$3.sdc: HANDOFF_SETTINGS = HANDOFF_MODE=$3 HANDOFF_LIBS="$(call handoff_libs,$1,$2,ss)" \
+$(call handoff_dir,$1,$2)/$1_$3.sdc: private HANDOFF_SETTINGS = HANDOFF_MODE=$3 HANDOFF_LIBS="$(call handoff_libs,$1,$2,ss)" \
 	HANDOFF_SPEF=$(call handoff_dir,$1,$2)/$1_ss.spef HANDOFF_SDC=constraints/$1.sdc
 endef
 
