@@ -27,14 +27,15 @@ def main():
             found = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)",
                                route_log.read_text(), re.M)
             overflow = found[-1] if found else "-"
-        # an ECO round's route, when there was one since, has the last word
-        markers = reports / "5_route_drc.rpt"
-        eco_markers = reports / "eco_route_drc.rpt"
-        if eco_markers.exists() and (not markers.exists()
-                                     or eco_markers.stat().st_mtime > markers.stat().st_mtime):
-            markers = eco_markers
-        if markers.exists():
-            drc = str(markers.read_text().count("violation type:"))
+        # the router's count at the end of the last route, an ECO round's where there was one since
+        route_logs = [log for log in [logs / "5_2_route.log", *sorted(logs.glob("eco_*.log"))] if log.exists()]
+        counts = []
+        for log in sorted(route_logs, key=lambda log: log.stat().st_mtime):
+            found = re.findall(r"Number of violations = (\d+)", log.read_text())
+            if found:
+                counts.append(found[-1])
+        if counts:
+            drc = counts[-1]
     else:
         placement_log = logs / "3_3_place_gp.log"
         if placement_log.exists():
