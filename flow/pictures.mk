@@ -1,0 +1,30 @@
+# layout pictures drawn from the merged GDS
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_JOBS ?= 3
+PICTURE_WIDTH ?= 3000
+PICTURE_SMALL_WIDTH ?= 900
+
+# a snapshot of a level's results can be drawn in place of the build's, into a folder of its own
+picture_results = $(or $(PICTURE_RESULTS),$(call results_dir,$1,$2))
+picture_out = $(or $(PICTURE_OUT),$(FLOW_BUILD)/$1/reports-$2)
+
+picture_names_gunwale_nmt := --name "u_bank0=bank 0" --name "u_bank1=bank 1" --name "u_bank2=bank 2" \
+	--name "u_bank3=bank 3" --name "u_msg=engine"
+picture_macros = $(sort $(LEVEL_MACROS_$1) $(foreach partition,$(LEVEL_BLACKBOXES_$1),$(LEVEL_MACROS_$(partition))))
+
+define picture_gds_rules
+.PHONY: gds-picture-$1-$2
+gds-picture-$1-$2:
+	@test -f $(call picture_results,$1,$2)/6_final.gds || (echo "gds-picture-$1-$2: no 6_final.gds in $(call picture_results,$1,$2)"; exit 1)
+	mkdir -p $(call picture_out,$1,$2)
+	$(PICTURE_PYTHON) flow/picture_gds.py $(call picture_results,$1,$2)/6_final.gds \
+	  --def $(call picture_results,$1,$2)/6_final.def --layer-properties $(ORFS_PLATFORM_DIR)/KLayout/asap7.lyp \
+	  $(foreach partition,$(LEVEL_BLACKBOXES_$1),--partition $(partition)) $(picture_names_$1) \
+	  $(foreach macro,$(call picture_macros,$1),--macro-lef $(ORFS_PLATFORM_DIR)/lef/$(macro).lef) \
+	  --title "$1 $2" --jobs $(PICTURE_JOBS) \
+	  --png $(call picture_out,$1,$2)/6_final_gds.png $(PICTURE_WIDTH) \
+	  --png $(call picture_out,$1,$2)/6_final_gds_small.png $(PICTURE_SMALL_WIDTH)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call picture_gds_rules,$(level),base)))
+$(foreach level,nmt_msg_engine gunwale_nmt,$(eval $(call picture_gds_rules,$(level),revb)))
