@@ -16,6 +16,9 @@ signoff-bench-%:
 signoff-mutants-%:
 	$(call signoff_run,$*) --only mutants --out $(SIGNOFF_RUNS)/$*-mutants
 
+signoff-coverage-%:
+	$(call signoff_run,$*) --only coverage --out $(SIGNOFF_RUNS)/$*-coverage
+
 signoff-full-%:
 	$(call signoff_run,$*) --out $(SIGNOFF_RUNS)/$*-full
 
@@ -30,12 +33,22 @@ signoff-early-gunwale_nmt signoff-early-gunwale_nmt-revb: $(early_input_gunwale_
 signoff-early-%:
 	$(call signoff_run,$*) --early $(early_input_$(firstword $(subst -, ,$*))) --out $(SIGNOFF_RUNS)/$*-early
 
-# In CI the mutants of a level run once its bench check has passed, whatever the design check found.
+# In CI the mutants and coverage of a level run once its bench check has passed, whatever the design check found.
 bench_passed = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] not in ("pass", "open"))'
 
 ci-mutants-%:
 	@$(bench_passed) $(SIGNOFF_RUNS)/$*-bench/report.json || (echo "not run: the bench check of $* has not passed"; exit 1)
 	$(MAKE) --no-print-directory signoff-mutants-$*
+
+ci-coverage-%:
+	@$(bench_passed) $(SIGNOFF_RUNS)/$*-bench/report.json || (echo "not run: the bench check of $* has not passed"; exit 1)
+	$(MAKE) --no-print-directory signoff-coverage-$*
+
+# The coverage runs go side by side, since each spends most of its time compiling one large file of
+# its bench on a single core.
+.PHONY: ci-coverage
+ci-coverage:
+	$(MAKE) --no-print-directory --output-sync=target -k -j 3 ci-coverage-nmt_bank ci-coverage-nmt_msg_engine ci-coverage-gunwale_nmt
 
 # the reference model's own test
 .PHONY: check-model
@@ -55,6 +68,7 @@ CI_STEPS := \
 	ci-mutants-nmt_bank: \
 	ci-mutants-nmt_msg_engine: \
 	ci-mutants-gunwale_nmt: \
+	ci-coverage: \
 	ci-flow: \
 	signoff-early-nmt_bank:ci-flow \
 	signoff-early-nmt_msg_engine: \

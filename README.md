@@ -68,9 +68,10 @@ are marked.
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's self-test, the
-benches of every level in sign-off's bench check, the mutant checks, the flow
-through global placement of `nmt_bank` with the floorplan and scan check and an
-equivalence proof of its netlist, and `signoff run --early` on every level.
+benches of every level in sign-off's bench check, the mutant and coverage
+checks, the flow through global placement of `nmt_bank` with the floorplan and
+scan check and an equivalence proof of its netlist, and `signoff run --early`
+on every level.
 `.ci/run` installs what it needs and calls it.
 
 | Command | What it does |
