@@ -205,7 +205,8 @@ $(foreach level,$(LEVELS),layout-step-synth-$(level)): layout-step-synth-%:
 	@$(call step_clock,synthesis $* end)
 
 layout-step-nmt_bank-base: layout-step-synth-nmt_bank
-layout-step-nmt_msg_engine-base layout-step-nmt_msg_engine-revb: layout-step-synth-nmt_msg_engine
+# the engine's outline is sized with the bank's, so its plan reads the bank's netlist too
+layout-step-nmt_msg_engine-base layout-step-nmt_msg_engine-revb: layout-step-synth-nmt_msg_engine layout-step-synth-nmt_bank
 layout-step-nmt_bank-base layout-step-nmt_msg_engine-base layout-step-nmt_msg_engine-revb: layout-step-%:
 	@mkdir -p $(STEP_LOGS); $(call step_clock,layout $* start)
 	$(MAKE) --no-print-directory eco-$* views-$* > $(STEP_LOGS)/layout-$*.log 2>&1 || (tail -20 $(STEP_LOGS)/layout-$*.log; exit 1)
