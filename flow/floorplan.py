@@ -316,6 +316,13 @@ def top_macros(tile):
               f" -orientation R0 -exact"]
     slots.append({"master": "nmt_msg_engine", "x": tile.engine_x, "y": tile.engine_y, "orient": "R0",
                   "pin_side": "south"})
+    # Between the engine and the north edge lies one M6 track, 0.18 um deep, against the die's
+    # edge. The router jogged the core port wires along it and shorted neighbouring pins, so only
+    # M7, which the pins are on, may run there.
+    engine_top = round(tile.engine_y + tile.engine_height, 6)
+    lines += ["# nothing under M7 between the engine and the north edge",
+              f"block_wires {{M1 M2 M3 M4 M5 M6}} {fmt(tile.engine_x)} {fmt(engine_top)}"
+              f" {fmt(tile.engine_x + tile.engine_width)} {fmt(tile.height)}"]
     return lines, slots
 
 

@@ -136,3 +136,16 @@ proc clear_rows {x0 y0 x1 y1} {
     }
   }
 }
+
+proc block_wires {layers x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  foreach name $layers {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "block_wires: no layer $name"
+    }
+    odb::dbObstruction_create $block $layer [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  }
+}
