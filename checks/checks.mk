@@ -349,7 +349,8 @@ check-idle_power-case:
 # every check, each failing case first; a failed check is listed with its figures and faults
 # the rev B pin comparison and its case have their rules with the hand-off views
 CHECK_CASES := check-scan_flush-case check-reset_four_state-case check-vt_mix-case check-utilization-case \
-	check-channels-case check-ir_share-case check-idle_power-case check-flat_timing-case check-revb_pins-case
+	check-channels-case check-ir_share-case check-idle_power-case check-flat_timing-case check-revb_pins-case \
+	check-handoff_views-case
 CHECK_TARGETS := check-scan_flush check-reset_four_state check-reset_four_state-synth check-reset_four_state-layout \
 	check-vt_mix check-utilization check-channels check-ir_share \
 	check-flat_timing check-revb_pins check-idle_power
