@@ -424,10 +424,35 @@ def write_level(args, plan, tile):
         # rev B, and the router's via beside it broke the cut spacing.
         depth = round(tile.height - tile.engine_y - tile.engine_height, 3)
         size = f"{{0.032 {fmt(depth)}}}"
+        # The M7 straps run up to the north edge. A pin on a track beside a strap pair can't run
+        # south on M7 past the strap's wide-metal spacing, and its jog has no layer but M7 above
+        # the engine, so the pins keep clear of the pairs.
+        strap = plan["tile"]["m7_straps"]
+        pair = 2 * strap["width_um"] + strap["spacing_um"]
+        clear = strap["clearance_um"]
+        columns = []
+        x = strap["offset_um"]
+        while x < tile.width:
+            columns.append((x - clear, x + pair + clear))
+            x += strap["pitch_um"]
+
+        def off_straps(low, high):
+            pieces, start = [], low
+            for left, right in columns:
+                if right <= start or left >= high:
+                    continue
+                if left > start:
+                    pieces.append((start, left))
+                start = max(start, right)
+            if start < high:
+                pieces.append((start, high))
+            return pieces
+
         fixed_pins += [
-            "# core ports on the north edge on M7, port 0 west of port 1, down to the engine",
-            f"place_pin_row [port_names {{core0_*}}] top M7 {spans([(pad, middle - pad)])} {size}",
-            f"place_pin_row [port_names {{core1_*}}] top M7 {spans([(middle + pad, tile.width - pad)])} {size}",
+            "# core ports on the north edge on M7, port 0 west of port 1, down to the engine,",
+            "# clear of the M7 strap pairs",
+            f"place_pin_row [port_names {{core0_*}}] top M7 {spans(off_straps(pad, middle - pad))} {size}",
+            f"place_pin_row [port_names {{core1_*}}] top M7 {spans(off_straps(middle + pad, tile.width - pad))} {size}",
             "",
             "# clocks and resets enter at the centre of the south edge, over the middle channel",
             "set centre {clk_core clk_fabric rst_core_n rst_fabric_n}",

@@ -13,7 +13,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 over the whole tile, then M8 and M9, which carry only supply
+# M7 over the whole tile, then M8 and M9, which carry only supply; the north pins keep clear of
+# the M7 pairs as flow/floorplan.toml gives them
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 # Ten M8 pairs at 21.0 um fit under the north edge of both revisions; at 21.6 um the northmost
 # pair fell off the rev B tile and 19 um of the engine hung on M7 alone.
