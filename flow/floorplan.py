@@ -10,6 +10,7 @@ places macros and pins by querying the design, and plan.json for the check.
 """
 
 import argparse
+import hashlib
 import json
 import math
 import re
@@ -490,13 +491,15 @@ def write_level(args, plan, tile):
     if level == "gunwale_nmt":
         clock_root = (f"export CLOCK_ROOT = {fmt(tile.width / 2)}"
                       f" {fmt(tile.bank_top + tile.spine / 2)}\n")
-    write_if_changed(out / "floorplan.mk", 
-        f"export DIE_AREA = {' '.join(fmt(v) for v in die)}\n"
-        f"export CORE_AREA = {' '.join(fmt(v) for v in core)}\n" + clock_root)
-    write_if_changed(out / "macros.tcl", "\n".join(["source $::env(FLOW_DIR)/floorplan_util.tcl", ""]
-                                              + macro_lines) + "\n")
-    write_if_changed(out / "pins.tcl", "\n".join(fixed_pins) + "\n")
-    write_if_changed(out / "pin_constraints.tcl", "\n".join(pin_constraints) + "\n")
+    texts = {
+        "floorplan.mk": f"export DIE_AREA = {' '.join(fmt(v) for v in die)}\n"
+                        f"export CORE_AREA = {' '.join(fmt(v) for v in core)}\n" + clock_root,
+        "macros.tcl": "\n".join(["source $::env(FLOW_DIR)/floorplan_util.tcl", ""] + macro_lines) + "\n",
+        "pins.tcl": "\n".join(fixed_pins) + "\n",
+        "pin_constraints.tcl": "\n".join(pin_constraints) + "\n",
+    }
+    for name, text in texts.items():
+        write_if_changed(out / name, text)
 
     record = {
         "level": level, "variant": args.variant, "die": die, "core": core,
@@ -504,6 +507,8 @@ def write_level(args, plan, tile):
         "max_routing_layer": max_layer, "notes": tile.notes, "figures": tile.figures,
         "tile": {"width": tile.width, "bank_width": tile.bank_width, "channels": tile.channels,
                  "bank_x": tile.bank_x},
+        # make restarts the layout when plan.json changes, so it carries the other files' digests
+        "files": {name: hashlib.sha256(text.encode()).hexdigest() for name, text in texts.items()},
     }
     if hasattr(tile, "engine_y"):
         record["tile"].update(height=tile.height, height_a=tile.height_a, engine_y=tile.engine_y,
