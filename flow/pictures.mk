@@ -41,3 +41,18 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call picture_gds_rules,$(level),base)))
 $(foreach level,nmt_msg_engine gunwale_nmt,$(eval $(call picture_gds_rules,$(level),revb)))
+
+# the pictures that the README and the run records show, written into runs/pictures from the
+# pictures above at 900 px and reduced to 256 colours by ImageMagick
+RUN_PICTURES := nmt_bank-base nmt_msg_engine-base nmt_msg_engine-revb gunwale_nmt-base gunwale_nmt-revb
+.PHONY: run-pictures
+run-pictures:
+	@for item in $(RUN_PICTURES); do \
+	  level=$${item%-*}; rev=$${item#*-}; out=$(FLOW_BUILD)/$$level/reports-$$rev; \
+	  test -f $$out/6_final_gds_small.png || { echo "run-pictures: make gds-picture-$$item first"; exit 1; }; \
+	  convert $$out/6_final_gds_small.png -dither None -colors 256 PNG8:runs/pictures/$${level}_$${rev}_gds.png || exit 1; \
+	  if [ $$level = gunwale_nmt ]; then \
+	    test -f $$out/5_1_grt_congestion_small.png || { echo "run-pictures: make congestion-$$item first"; exit 1; }; \
+	    convert $$out/5_1_grt_congestion_small.png -dither None -colors 256 PNG8:runs/pictures/$${level}_$${rev}_congestion.png || exit 1; \
+	  fi; \
+	done
