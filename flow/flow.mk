@@ -221,8 +221,8 @@ layout-step-gunwale_nmt-base layout-step-gunwale_nmt-revb: layout-step-%:
 
 # The whole sign-off run of every level and revision, each in a folder of its own, as the tops'
 # configuration finds the partitions' reports. A partition's run starts once its layout is done, a
-# top's once its layout and its partitions' runs are, and the tops' runs alone, one after the other,
-# for memory. A run's verdict is kept and the others go on; the target fails at the end if any failed.
+# top's once its layout and every partition's run are: the two tops' runs together took 14 GB at
+# most, beside three partition runs they might not fit. A run's verdict is kept and the others go on; the target fails at the end if any failed.
 SIGNOFF_FLAGS ?=
 signoff_step_run = signoff run signoff/$(firstword $(subst -, ,$1)).toml \
 	$(if $(filter nmt_bank-%,$1),,-D variant=$(lastword $(subst -, ,$1))) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
@@ -237,7 +237,7 @@ $(foreach step,$(LAYOUT_STEPS),signoff-step-$(step)): signoff-step-%: layout-ste
 	@$(call step_clock,signoff $* end)
 
 signoff-step-gunwale_nmt-base: signoff-step-nmt_bank-base signoff-step-nmt_msg_engine-base | signoff-step-nmt_msg_engine-revb
-signoff-step-gunwale_nmt-revb: signoff-step-nmt_bank-base signoff-step-nmt_msg_engine-revb | signoff-step-gunwale_nmt-base
+signoff-step-gunwale_nmt-revb: signoff-step-nmt_bank-base signoff-step-nmt_msg_engine-revb | signoff-step-nmt_msg_engine-base
 
 signoff-steps: $(foreach step,$(LAYOUT_STEPS),signoff-step-$(step))
 
