@@ -24,6 +24,11 @@ proc read_mode {mode} {
     set_false_path -from [get_ports $::env(ECO_SKIP_FROM)]
   }
 
+  # a slew bound below the cells' own, where sign-off's extraction reads more than the flow's
+  if {[info exists ::env(ECO_MAX_SLEW_PS)] && $::env(ECO_MAX_SLEW_PS) ne ""} {
+    set_max_transition $::env(ECO_MAX_SLEW_PS) [current_design]
+  }
+
   # loads set after the parasitics are timed wrongly until these are read again
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef

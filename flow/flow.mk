@@ -91,11 +91,12 @@ finish-$1-$2: $(call results_dir,$1,$2)/1_2_yosys.v
 
 # Up to three ECO rounds on each route, each followed by the final report and the GDS: a later
 # round mends what the earlier one's new wires shifted, and the rounds end at the first that
-# finds nothing to repair.
+# finds nothing to repair. Rounds made again start from the route, not from the last rounds.
 $(call results_dir,$1,$2)/5_route.odb: $(call results_dir,$1,$2)/1_2_yosys.v
 	$(call orfs,$1,$2) finish
 
 $(call results_dir,$1,$2)/eco.done: $(call results_dir,$1,$2)/5_route.odb flow/eco.tcl
+	rm -f $(call results_dir,$1,$2)/6_1_fill.odb $(call results_dir,$1,$2)/6_final.odb
 	$(call orfs,$1,$2) finish
 	for round in 1 2 3; do \
 	  $(call orfs,$1,$2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_$$$$round && \
