@@ -46,3 +46,25 @@ r41,nmt_msg_engine-base,signoff,30.6,0.0,5.9,-,0,4001.4,51.1,19419,2.3,r09_parti
 r42,nmt_msg_engine-revb,signoff,17.9,0.0,6.6,-,0,4006.2,56.8,19351,2.4,r09_partition_signoff.rst
 r43,gunwale_nmt-base,signoff,40.3,0.0,7.6,-,0,48944.6,74.2,21247,3.1,r09_partition_signoff.rst
 r44,gunwale_nmt-revb,6_final,37.1,0.0,9.8,246,0,48208.4,74.5,21539,3.3,r08_layout_signoff.rst
+r45,nmt_bank-base,6_final,54.9,0.0,8.0,0,0,4830.2,53.0,21678,0.8,r10_closure.rst
+r46,nmt_msg_engine-base,6_final,23.0,0.0,8.9,614,0,4029.9,50.4,19736,2.2,r10_closure.rst
+r47,nmt_msg_engine-revb,6_final,32.6,0.0,7.8,2345,0,3994.7,54.9,19189,2.4,r10_closure.rst
+r48,nmt_bank-base,6_final,14.4,0.0,9.6,0,0,4921.4,54.0,22780,8.7,r10_closure.rst
+r49,nmt_msg_engine-base,6_final,-25.7,-657.5,3.8,570,0,4023.9,50.4,19626,2.8,r10_closure.rst
+r50,nmt_msg_engine-revb,6_final,-32.9,-542.5,2.4,3459,0,4006.1,55.1,19477,2.1,r10_closure.rst
+r51,nmt_bank-base,6_final,20.7,0.0,7.8,0,0,4838.1,53.1,21756,0.2,r10_closure.rst
+r52,nmt_msg_engine-base,6_final,43.4,0.0,7.1,962,0,4012.6,50.2,19665,1.8,r10_closure.rst
+r53,nmt_msg_engine-revb,6_final,8.6,0.0,2.4,4517,0,4006.1,55.1,19477,2.1,r10_closure.rst
+r54,gunwale_nmt-base,6_final,-,-,-,-,2,-,-,-,-,r10_closure.rst
+r55,gunwale_nmt-revb,5_2_route,-,-,-,-,11,-,-,-,-,r10_closure.rst
+r56,gunwale_nmt-base,5_1_grt,-,-,-,-,-,-,-,-,-,r10_closure.rst
+r57,gunwale_nmt-revb,5_1_grt,-,-,-,127,-,-,-,-,-,r10_closure.rst
+r58,gunwale_nmt-base,6_final,19.5,0.0,12.1,213,7,48255.0,73.8,21018,0.7,r10_closure.rst
+r59,gunwale_nmt-revb,6_final,34.0,0.0,7.4,260,7,47538.2,74.0,20878,2.1,r10_closure.rst
+r60,gunwale_nmt-base,6_final,50.0,0.0,10.4,276,0,48286.0,73.9,21148,1.6,r10_closure.rst
+r61,gunwale_nmt-revb,6_final,18.6,0.0,12.1,324,0,47491.4,74.0,20900,1.0,r10_closure.rst
+r62,nmt_bank-base,signoff,22.5,0.0,9.1,-,0,4838.1,53.1,21756,0.2,r10_closure.rst
+r63,nmt_msg_engine-base,signoff,40.0,0.0,8.9,-,0,4012.6,50.2,19665,1.8,r10_closure.rst
+r64,nmt_msg_engine-revb,signoff,9.2,0.0,7.9,-,0,4006.1,55.1,19477,2.1,r10_closure.rst
+r65,gunwale_nmt-base,signoff,51.0,0.0,9.5,-,0,48286.0,73.9,21148,1.6,r10_closure.rst
+r66,gunwale_nmt-revb,signoff,25.0,0.0,8.8,-,0,47491.4,74.0,20900,1.0,r10_closure.rst

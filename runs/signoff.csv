@@ -9,19 +9,19 @@ gunwale_nmt-base,bench_request_rate_pct,100
 gunwale_nmt-base,bench_two_bank_rate_pct,100
 gunwale_nmt-base,bench_workload_end_ns,4198
 gunwale_nmt-base,bench_workload_start_ns,240
-gunwale_nmt-base,cell_area_um2,2603.07
-gunwale_nmt-base,core_area_um2,65959.9
-gunwale_nmt-base,die_area_um2,65959.9
+gunwale_nmt-base,cell_area_um2,2619.63
+gunwale_nmt-base,core_area_um2,65347.6
+gunwale_nmt-base,die_area_um2,65347.6
 gunwale_nmt-base,excepted_endpoints,494
 gunwale_nmt-base,exceptions,13
-gunwale_nmt-base,hold_slack_ns,0.007599
+gunwale_nmt-base,hold_slack_ns,0.009545
 gunwale_nmt-base,max_delays_ns,0.9
 gunwale_nmt-base,period_ns,0.909
-gunwale_nmt-base,power_mw,86.6524
-gunwale_nmt-base,setup_slack_ns,0.040273
-gunwale_nmt-base,synth_cells,10762
+gunwale_nmt-base,power_mw,87.2655
+gunwale_nmt-base,setup_slack_ns,0.051
+gunwale_nmt-base,synth_cells,10763
 gunwale_nmt-base,timed_endpoints,17138
-gunwale_nmt-base,wire_length_um,359745
+gunwale_nmt-base,wire_length_um,363665
 gunwale_nmt-revb,bench_cycles,5180
 gunwale_nmt-revb,bench_flit_rate_pct,100
 gunwale_nmt-revb,bench_hot_word_rate_pct,100
@@ -32,33 +32,33 @@ gunwale_nmt-revb,bench_request_rate_pct,100
 gunwale_nmt-revb,bench_two_bank_rate_pct,100
 gunwale_nmt-revb,bench_workload_end_ns,4198
 gunwale_nmt-revb,bench_workload_start_ns,240
-gunwale_nmt-revb,cell_area_um2,2643.38
-gunwale_nmt-revb,core_area_um2,64735.2
-gunwale_nmt-revb,die_area_um2,64735.2
+gunwale_nmt-revb,cell_area_um2,2546.08
+gunwale_nmt-revb,core_area_um2,64210.3
+gunwale_nmt-revb,die_area_um2,64210.3
 gunwale_nmt-revb,excepted_endpoints,494
 gunwale_nmt-revb,exceptions,13
-gunwale_nmt-revb,hold_slack_ns,0.008557
+gunwale_nmt-revb,hold_slack_ns,0.008822
 gunwale_nmt-revb,max_delays_ns,0.9
 gunwale_nmt-revb,period_ns,0.909
-gunwale_nmt-revb,power_mw,86.9568
-gunwale_nmt-revb,setup_slack_ns,0.035237
-gunwale_nmt-revb,synth_cells,10762
+gunwale_nmt-revb,power_mw,87.1089
+gunwale_nmt-revb,setup_slack_ns,0.025036
+gunwale_nmt-revb,synth_cells,10763
 gunwale_nmt-revb,timed_endpoints,17138
-gunwale_nmt-revb,wire_length_um,361613
+gunwale_nmt-revb,wire_length_um,354254
 nmt_bank,bench_bank_latency_cycles,3
 nmt_bank,bench_bank_rate_pct,100
-nmt_bank,cell_area_um2,3662.39
-nmt_bank,core_area_um2,9316.62
-nmt_bank,die_area_um2,9531.82
+nmt_bank,cell_area_um2,3673.31
+nmt_bank,core_area_um2,9109.58
+nmt_bank,die_area_um2,9321.87
 nmt_bank,excepted_endpoints,0
 nmt_bank,exceptions,5
-nmt_bank,hold_slack_ns,0.009145
+nmt_bank,hold_slack_ns,0.009114
 nmt_bank,period_ns,0.909
-nmt_bank,power_mw,17.9776
-nmt_bank,setup_slack_ns,0.053719
-nmt_bank,synth_cells,17441
+nmt_bank,power_mw,18.0542
+nmt_bank,setup_slack_ns,0.022504
+nmt_bank,synth_cells,17479
 nmt_bank,timed_endpoints,23942
-nmt_bank,wire_length_um,149839
+nmt_bank,wire_length_um,151201
 nmt_msg_engine-base,bench_cycles,5180
 nmt_msg_engine-base,bench_flit_rate_pct,100
 nmt_msg_engine-base,bench_hot_word_rate_pct,100
@@ -69,19 +69,19 @@ nmt_msg_engine-base,bench_request_rate_pct,100
 nmt_msg_engine-base,bench_two_bank_rate_pct,100
 nmt_msg_engine-base,bench_workload_end_ns,4198
 nmt_msg_engine-base,bench_workload_start_ns,240
-nmt_msg_engine-base,cell_area_um2,2559.2
-nmt_msg_engine-base,core_area_um2,7825.96
-nmt_msg_engine-base,die_area_um2,8088.98
+nmt_msg_engine-base,cell_area_um2,2569.94
+nmt_msg_engine-base,core_area_um2,7991.3
+nmt_msg_engine-base,die_area_um2,8255.2
 nmt_msg_engine-base,excepted_endpoints,8
 nmt_msg_engine-base,exceptions,8
-nmt_msg_engine-base,hold_slack_ns,0.005908
-nmt_msg_engine-base,max_delays_ns,0.66
+nmt_msg_engine-base,hold_slack_ns,0.008869
+nmt_msg_engine-base,max_delays_ns,0.675
 nmt_msg_engine-base,period_ns,0.909
-nmt_msg_engine-base,power_mw,6.22915
-nmt_msg_engine-base,setup_slack_ns,0.030583
-nmt_msg_engine-base,synth_cells,11518
+nmt_msg_engine-base,power_mw,6.03398
+nmt_msg_engine-base,setup_slack_ns,0.040004
+nmt_msg_engine-base,synth_cells,11491
 nmt_msg_engine-base,timed_endpoints,17106
-nmt_msg_engine-base,wire_length_um,174553
+nmt_msg_engine-base,wire_length_um,167061
 nmt_msg_engine-revb,bench_cycles,5180
 nmt_msg_engine-revb,bench_flit_rate_pct,100
 nmt_msg_engine-revb,bench_hot_word_rate_pct,100
@@ -92,16 +92,16 @@ nmt_msg_engine-revb,bench_request_rate_pct,100
 nmt_msg_engine-revb,bench_two_bank_rate_pct,100
 nmt_msg_engine-revb,bench_workload_end_ns,4198
 nmt_msg_engine-revb,bench_workload_start_ns,240
-nmt_msg_engine-revb,cell_area_um2,2566.47
-nmt_msg_engine-revb,core_area_um2,7054.39
-nmt_msg_engine-revb,die_area_um2,7313.33
+nmt_msg_engine-revb,cell_area_um2,2582.37
+nmt_msg_engine-revb,core_area_um2,7274.84
+nmt_msg_engine-revb,die_area_um2,7534.94
 nmt_msg_engine-revb,excepted_endpoints,8
 nmt_msg_engine-revb,exceptions,8
-nmt_msg_engine-revb,hold_slack_ns,0.006628
-nmt_msg_engine-revb,max_delays_ns,0.66
+nmt_msg_engine-revb,hold_slack_ns,0.007872
+nmt_msg_engine-revb,max_delays_ns,0.675
 nmt_msg_engine-revb,period_ns,0.909
-nmt_msg_engine-revb,power_mw,6.36297
-nmt_msg_engine-revb,setup_slack_ns,0.017904
-nmt_msg_engine-revb,synth_cells,11518
+nmt_msg_engine-revb,power_mw,6.42911
+nmt_msg_engine-revb,setup_slack_ns,0.00924
+nmt_msg_engine-revb,synth_cells,11491
 nmt_msg_engine-revb,timed_endpoints,17106
-nmt_msg_engine-revb,wire_length_um,167992
+nmt_msg_engine-revb,wire_length_um,166929
