@@ -31,7 +31,9 @@ run_dir = $(FLOW_BUILD)/$1
 results_dir = $(FLOW_BUILD)/$1/results/asap7/$1/$2
 plan_dir = $(FLOW_BUILD)/$1/plan-$2
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow scripts' make file names stage outputs that only a serial run creates, so it runs with
+# one job and stops at the first error, whatever make signoff runs side by side.
+orfs = $(MAKE) -j1 -S --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk \
 	WORK_HOME=$(CURDIR)/$(call run_dir,$1) FLOW_VARIANT=$2 \
 	FLOW_DIR=$(CURDIR)/flow LEVEL_PLAN_DIR=$(CURDIR)/$(call plan_dir,$1,$2) \
