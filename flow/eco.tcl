@@ -17,16 +17,18 @@ proc read_mode {mode} {
   }
   unset -nocomplain ::env(SDC_SCAN_FREE)
   set ::env(SIGNOFF_MODE) $mode
+
+  # Sign-off reads the slew of every net, the test controls' too, which case analysis holds
+  # still in both modes and leaves without a slew here: the free mode reads them, for limits only.
+  if {$mode eq "free"} {
+    set ::env(SDC_SCAN_FREE) 1
+    set ::env(SIGNOFF_MODE) func
+  }
   set ::clock_tree_built 1
   read_sdc $::env(LEVEL_SDC)
   set_propagated_clock [all_clocks]
   if {[info exists ::env(ECO_SKIP_FROM)] && $::env(ECO_SKIP_FROM) ne ""} {
     set_false_path -from [get_ports $::env(ECO_SKIP_FROM)]
-  }
-
-  # a slew bound below the cells' own, where sign-off's extraction reads more than the flow's
-  if {[info exists ::env(ECO_MAX_SLEW_PS)] && $::env(ECO_MAX_SLEW_PS) ne ""} {
-    set_max_transition $::env(ECO_MAX_SLEW_PS) [current_design]
   }
 
   # loads set after the parasitics are timed wrongly until these are read again

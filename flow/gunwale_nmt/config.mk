@@ -37,9 +37,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # so the top keeps 12 ps. The reset pins' bound counted from the tree's mean arrival, which no
 # repair could meet, so the ECO leaves those paths to the constraints.
 export ECO_HOLD_MARGIN = 12
-# Sign-off's extraction read 0.372 ns on a long top net of rev B that the flow's put under the
-# cells' 0.32 ns, so the ECO repairs every net over 0.28 ns.
-export ECO_MAX_SLEW_PS = 280
+# The test_mode tree held 0.372 ns of slew on one long net of rev B (at most 0.32), which the
+# flow's timing, holding test_mode by case analysis, gave no slew at all: the top's ECO also reads
+# the limits with the test controls free.
+export ECO_MODES = func shift free
 export ECO_SKIP_FROM = rst_core_n rst_fabric_n
 
 # final report: M8 and M9 carry the grid and need a resistance for the drop analysis
