@@ -98,14 +98,15 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 utl::report "ECO before, [lindex $modes 0]: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
 set broken [dict create]
-foreach mode $modes {
-  read_mode $mode
-  dict set broken $mode [broken_nets ${mode}_before]
+# the constraints set a global named mode, so the loops here name theirs eco_mode
+foreach eco_mode $modes {
+  read_mode $eco_mode
+  dict set broken $eco_mode [broken_nets ${eco_mode}_before]
 }
 set hold_target [expr {$::env(ECO_HOLD_MARGIN)}]
 set electrical 0
-foreach mode $modes {
-  incr electrical [llength [dict get $broken $mode]]
+foreach eco_mode $modes {
+  incr electrical [llength [dict get $broken $eco_mode]]
 }
 if {$setup >= 0 && $hold >= $hold_target && $electrical == 0 && [llength $marked] == 0} {
   utl::report "ECO: nothing to repair"
@@ -123,10 +124,10 @@ remove_fillers
 global_route -start_incremental
 
 # electrical: each mode's broken nets repaired in that mode, then timing in the first
-foreach mode [lreverse $modes] {
-  if {[llength [dict get $broken $mode]] > 0} {
-    read_mode $mode
-    repair_nets [dict get $broken $mode]
+foreach eco_mode [lreverse $modes] {
+  if {[llength [dict get $broken $eco_mode]] > 0} {
+    read_mode $eco_mode
+    repair_nets [dict get $broken $eco_mode]
   }
 }
 read_mode [lindex $modes 0]
