@@ -68,3 +68,7 @@ r63,nmt_msg_engine-base,signoff,40.0,0.0,8.9,-,0,4012.6,50.2,19665,1.8,r10_closu
 r64,nmt_msg_engine-revb,signoff,9.2,0.0,7.9,-,0,4006.1,55.1,19477,2.1,r10_closure.rst
 r65,gunwale_nmt-base,signoff,51.0,0.0,9.5,-,0,48286.0,73.9,21148,1.6,r10_closure.rst
 r66,gunwale_nmt-revb,signoff,25.0,0.0,8.8,-,0,47491.4,74.0,20900,1.0,r10_closure.rst
+r67,gunwale_nmt-base,6_final,50.1,0.0,10.4,276,0,48285.9,73.9,21147,1.6,r10_closure.rst
+r68,gunwale_nmt-revb,6_final,17.7,0.0,12.1,324,0,47491.5,74.0,20901,1.0,r10_closure.rst
+r69,gunwale_nmt-base,signoff,51.0,-,9.5,-,-,-,-,-,-,r10_closure.rst
+r70,gunwale_nmt-revb,signoff,24.1,-,8.8,-,-,-,-,-,-,r10_closure.rst
