@@ -256,3 +256,176 @@ Review of the changes
        * Runs r22 to r27 (Partitions routed)
        * Floorplan check on both revisions
        * Rev B pin comparison (``make check-revb_pins``)
+
+Review of the first full pass
+-----------------------------
+
+The first layouts of every level were reviewed against the requirements once
+they had been through sign-off. Each finding was fixed at its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - P1
+     - The bank routed at 51.8% against its 53% target (77.76 x 122.58 um,
+       r35): its outline came from an estimate of the repair's growth.
+     - medium
+     - The outline follows the routed area, 77.76 x 119.88 um.
+     - Utilization check (``make check-utilization``), runs r51 and r62
+   * - P2
+     - The engine routed at 51.1% and 56.8% against 50% and 55% (r36, r37).
+     - medium
+     - Each revision's height follows its routed area on the row grid, 40.23
+       and 36.72 um, and the rev B strip comes out at 3.51 um.
+     - Utilization check, runs r52, r53, r63 and r64
+   * - P3
+     - The top's ``levels`` check read whichever engine run had written last,
+       and a concurrent run of the other revision failed r43.
+     - medium
+     - Each partition of the top names its own variant's whole run, and
+       ``make signoff`` runs each partition before its top, each in a folder
+       of its own.
+     - Runs r65 and r66
+   * - P4
+     - Flat timing across the hierarchy had run on placement only
+       (-41.8 ps).
+     - medium
+     - It runs on the routed levels with sign-off's parasitics, setup at SS
+       and hold at FF, and its port budgets count from the mean arrival at
+       the top's own registers, as in the top's sign-off (case F1 below for
+       the budgets).
+     - ``make check-flat_timing``, Closure of both revisions
+   * - P5
+     - The ``ir_share`` row gave 4.47% for the top while its whole run gave
+       1.10%, and the ``planned_size`` row called the cell ceiling a miss.
+     - low
+     - The share check reads the whole runs of the current layouts, matched
+       by their DEF. The sizes are stated in the specification and the row
+       removed.
+     - ``make check-ir_share``
+   * - P6
+     - Idle power, channel widths and the rev B pin comparison had run on
+       placed layouts only.
+     - medium
+     - Each runs on the routed tops of both revisions, idle power with the
+       top's clock tree.
+     - ``make check-idle_power``, ``make check-channels``,
+       ``make check-revb_pins``
+   * - P7
+     - The layout pictures showed the partitions as black abstracts.
+     - low
+     - Pictures are drawn from the merged GDS.
+     - ``make gds-picture-gunwale_nmt-base``
+   * - P8
+     - The changed floorplan had no review of its own.
+     - medium
+     - Reviewed in the next table.
+     - Floorplan review after the first full pass
+   * - P9
+     - Coverage was not part of continuous integration.
+     - low
+     - CI runs the coverage check of every level, at 90% of lines and
+       branches. All levels reach it without exclusions.
+     - ``make ci``
+   * - P10
+     - The documents did not say that the Murphi models came after the RTL.
+     - low
+     - The verification document says so, with what each model leaves out.
+     - Verification, Model checking
+
+Floorplan review after the first full pass
+------------------------------------------
+
+The floorplan as changed by the first full pass (engine 205.2 um wide, a
+corner without rows, a 38 um spine, the outlines from the routed area) was
+reviewed in the same way, against the requirements, the floorplan document and
+the specification's floorplan and clocking sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - F1
+     - The crossbar's shares did not close: the top had 268 ps between a
+       bank's output and a partition's input, but took 351.7 ps from bank 1's
+       ``rsp_valid`` to the engine's ``net_rsp_op`` and 368.7 ps from bank 1's
+       ``rsp_src`` to bank 0's ``rsp_ready`` (r38). It passed only because
+       the banks used 150 to 165 ps of their 282 ps; a bank at its budget
+       would miss by 77 ps.
+     - high
+     - Re-split: bank outputs 180 ps, the top 380 ps, the receivers 322 ps,
+       and the cross-bank path listed.
+     - Partition whole runs r62 to r64, flat timing in Closure of both
+       revisions
+   * - F2
+     - The four bank root gates were placed at the spine centre but ended 34
+       to 121 um away after legalization and repair.
+     - medium
+     - They are held (FIRM) once placed at the root.
+     - Closure of both revisions (gate positions)
+   * - F3
+     - The specification and the integration notes gave the link band and
+       pin depth of the earlier tile (164.268 to 193.101 um), 1.5 um inside
+       the northmost 5% of the current rev A.
+     - medium
+     - Figures regenerated from the plan (161.58 to 191.305 um, 0.18 um
+       deep).
+     - Floorplan check on both revisions, ``make check-revb_pins``
+   * - F4
+     - No top had been laid out or signed off on the current outlines.
+     - medium
+     - Both tops rebuilt and signed off.
+     - Runs r60, r61, r65 and r66
+   * - F5
+     - The reset path to the engine's link outputs: the top's share was
+       counted as 270 ps but is 240 ps, and the engine's reset pin at its west
+       end put 257.5 ps of wire on it. The link column took 38.6 ps of its
+       30 ps.
+     - low
+     - The engine's resets stand over the middle channel, the link column
+       gets 45 ps (engine 375 ps), and the top's share is 225 ps.
+     - Engine whole runs r63 and r64, top whole runs r65 and r66
+   * - F6
+     - A partition's scan ports were budgeted as spine registers, but run to
+       the tile's pins with 500 ps: the engine's ``scan_in`` arrived 586 ps
+       after the clock against 450 ps.
+     - low
+     - The scan ports have 620 ps outside. The test controls keep 450 ps,
+       since they hold still in functional mode.
+     - Partition whole runs r62 to r64
+   * - F7
+     - 248 of the 390 core port pins stand over the engine, 40 um from the
+       nearest top row, where the documents promised a buffer beside each.
+     - low
+     - The documents say so. The pins stay over the engine, where the core
+       complex meets them.
+     - none, a statement of the floorplan
+   * - F8
+     - The northmost M8 pair did not fit under the rev B edge (pitch 21.6 um
+       from 4.0 um), so 19 um of the engine hung on M7 alone.
+     - low
+     - Ten M8 pairs at 21.0 um from 2.0 um, which fit both revisions.
+     - Static drop in runs r65 and r66, ``make check-ir_share``
+   * - F9
+     - The utilization band of 0.5 points was not enforced, the floorplan
+       check allowing 3 points.
+     - low
+     - The utilization check holds each routed partition within 0.5 points.
+     - ``make check-utilization``
+   * - F10
+     - Derivation slips: the rev B channel is 7.64 um, the pins 0.18 um
+       deep, the r38 overflow 508 tracks.
+     - low
+     - Corrected in the specification and the floorplan document.
+     - none
