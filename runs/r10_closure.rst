@@ -67,6 +67,25 @@ The plan's files now also carry their digests in ``plan.json``: the first
 change of the pins' clearance changed ``pins.tcl`` alone, and make did not
 restart the layout.
 
+The global route of r60 leaves 276 tracks of overflow, all in the spine's
+middle, where the crossbars' east-west wires run on M2, M4 and M6 (``make
+congestion-gunwale_nmt-base``)::
+
+    Layer  Direction   Open gcells  Capacity  Usage   Share  Over 90%  Over 100%  Worst
+    M2     horizontal  61064        850668    438357  52%    8461      60         108%
+    M4     horizontal  61064        721651    380898  53%    10723     146        109%
+    M6     horizontal  54168        462280    265675  57%    7236      70         114%
+    M7     vertical    177897       1558842   580822  37%    144       0          100%
+
+.. figure:: pictures/gunwale_nmt_base_congestion.png
+   :width: 100%
+
+   Global route of r60, the worst layer's usage in each gcell.
+
+The detailed router cleared it with no marker in either revision. The spine's
+height was set for these wires (specification, Outlines), and no fix was made
+for a route that ends clean.
+
 Root clock gates and the M8 grid
 --------------------------------
 
