@@ -32,29 +32,29 @@ configuration under ``signoff/``.
      - input register, request queue, four 128x64 SRAMs, forwarding window,
        atomic unit, response FIFO
      - 21,000
-     - 17,441 (queue of 24)
+     - 17,479 (queue of 24)
    * - ``nmt_msg_engine``
      - ``u_msg``
      - packet builder and parser, three SRAM queues (six 64x64 SRAMs), link
        credits, outstanding-tag tables, fences
      - 21,000
-     - 11,518
+     - 11,491
    * - ``gunwale_nmt``
      - top
      - core port stages, request and response crossbars, arbiters, delivery
        registers, root clock gates, response serializers, registers, AHB-Lite
        slave, reset synchronizers
      - 11,000 of its own
-     - 10,762 of its own
+     - 10,763 of its own
 
 Rev B is built from the same RTL and constraints as the variant ``revb`` of
 ``nmt_msg_engine`` and ``gunwale_nmt``. The ``nmt_bank`` layout is shared by
 both revisions.
 
-The synthesized counts are those of the whole sign-off runs r40, r41 and r43.
-The routed tile of rev A holds about 127,000 placed cells without fill (four
-banks of 21,681, the engine's 19,419 and the top's 21,247 in runs r35, r36 and
-r38), against about 116,000 in the requirements. The sign-off limit ``cells``
+The synthesized counts are those of the whole sign-off runs r62, r63 and r65.
+The routed tile of rev A holds about 128,000 placed cells without fill (four
+banks of 21,756, the engine's 19,665 and the top's 21,147 in runs r51, r52 and
+r67), against about 116,000 in the requirements. The sign-off limit ``cells``
 of each level is a ceiling on synthesized cells, and the size check allows 1.5
 times it. It is set at twice the estimate (42,000, 42,000 and 22,000), because
 synthesis settings alone move the count by half. Neither partition is padded
