@@ -254,9 +254,16 @@ signoff:
 	@$(call step_clock,checks start); $(MAKE) --no-print-directory checks > $(STEP_LOGS)/checks.log 2>&1; \
 	  echo $$? > $(STEP_LOGS)/checks.status; $(call step_clock,checks end); cat $(STEP_LOGS)/checks.log
 	@$(call step_clock,make signoff end); python3 flow/step_times.py $(STEP_LOGS)/times.csv
+	@$(MAKE) --no-print-directory signoff-verdict
+
+# the verdict of the last make signoff, from each run's last line and the checks' status
+.PHONY: signoff-verdict
+signoff-verdict:
 	@failed=""; for step in $(LAYOUT_STEPS); do \
-	  grep -qx "SIGNOFF PASS" $(SIGNOFF_RUNS)/layout-$$step.verdict 2>/dev/null || failed="$$failed $$step"; \
+	  echo "$$step: $$(cat $(SIGNOFF_RUNS)/layout-$$step.verdict 2>/dev/null)"; \
+	  grep -q "^SIGNOFF PASS " $(SIGNOFF_RUNS)/layout-$$step.verdict 2>/dev/null || failed="$$failed $$step"; \
 	done; \
-	test "$$(cat $(STEP_LOGS)/checks.status)" = 0 || failed="$$failed checks"; \
+	echo "checks: status $$(cat $(STEP_LOGS)/checks.status 2>/dev/null)"; \
+	test "$$(cat $(STEP_LOGS)/checks.status 2>/dev/null)" = 0 || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: not passed:$$failed"; exit 1; fi; \
 	echo "make signoff: SIGNOFF PASS at every level and revision, and every check passed"
