@@ -34,10 +34,8 @@ Revisions
 The south edge stays at y = 0 and the west edge at x = 0 in both revisions.
 The derivation of every outline is in Floorplan, Outline sizing.
 
-The routed layouts measured so far (runs r35 to r44) were built on the
-previous outlines, a tile of 324.0 x 203.58 um in rev A and 324.0 x 199.8 um in
-rev B. Every figure below that names one of those runs was measured there, and
-will be measured again on the outlines above.
+Every figure below comes from the release's clean ``make signoff`` run, r71 to
+r75, on these outlines, unless it names another run.
 
 Views
 -----
@@ -272,37 +270,57 @@ listed only for reference.
    :header-rows: 1
 
    * - Clock pin
-     - Mean arrival at the registers after the pin, SS / TT / FF (ps)
+     - Mean arrival at the registers after the pin, SS (ps)
+     - At FF (ps)
+     - Skew at the registers, SS (ps)
      - Run
    * - ``gunwale_nmt`` rev A, ``clk_core``
-     - 346.3 / 257.4 / 207.8
-     - r43
+     - 384.6
+     - 218.5
+     - 22.2
+     - r74
    * - ``gunwale_nmt`` rev A, ``clk_fabric``
-     - 137.7 / 105.3 / 86.7
-     - r43
+     - 145.4
+     - 89.7
+     -
+     - r74
    * - ``gunwale_nmt`` rev B, ``clk_core``
-     - 348.6 / 259.8 / 209.6
-     - r44
+     - 350.1
+     - 200.1
+     - 21.9
+     - r75
    * - ``gunwale_nmt`` rev B, ``clk_fabric``
-     - 144.4 / 110.6 / 91.3
-     - r44
+     - 141.1
+     - 92.7
+     -
+     - r75
    * - ``nmt_bank``, ``clk_core``
-     - 160.3 / 119.0 / 96.1
-     - r40
+     - 167.2
+     -
+     - 10.4
+     - r71
    * - ``nmt_msg_engine`` rev A, ``clk_core``
-     - 216.2 / 158.8 / 126.1
-     - r41
+     - 226.0
+     -
+     - 41.2
+     - r72
    * - ``nmt_msg_engine`` rev B, ``clk_core``
-     - 220.7 / 163.9 / 132.2
-     - r42
+     - 236.1
+     -
+     - 36.8
+     - r73
+
+The SS arrival of ``clk_core`` and the skews are sign-off's figures. The FF
+arrivals and the SS arrival of ``clk_fabric`` are the means over the top's own
+registers that the flat timing check takes as its reference, on the layouts of
+the same run.
 
 The block was closed with a setup uncertainty of 27 ps on ``clk_core`` and
 75 ps on ``clk_fabric``, and a hold uncertainty of 8 ps, the specification's.
 The clocks at the pins must stay within them.
 
-The figures are sign-off's, in functional mode. In shift mode the arrivals are
-11 to 22 ps later. Sign-off's skew at the top's port registers was 13.9 ps in
-rev A (r43) and 18.9 ps in rev B (r44).
+The figures are in functional mode. Sign-off's skew at the top's port
+registers is 10.0 ps in rev A and 10.1 ps in rev B.
 
 Port budgets
 ------------
@@ -481,24 +499,27 @@ pins, and 1.0% inside each partition.
      - Run
    * - ``gunwale_nmt`` rev A
      - 2.0%
-     - 1.10% (VDD, 7.7 mV)
-     - r43
+     - 1.13%
+     - r74
    * - ``gunwale_nmt`` rev B
      - 2.0%
-     - 1.37% (VDD, 9.6 mV)
-     - r44
+     - 1.13%
+     - r75
    * - ``nmt_bank``
      - 1.0%
-     - 0.31% (VSS)
-     - r40
+     - 0.34%
+     - r71
    * - ``nmt_msg_engine`` rev A
      - 1.0%
-     - 0.51% (VSS)
-     - r41
+     - 0.40%
+     - r72
    * - ``nmt_msg_engine`` rev B
      - 1.0%
-     - 0.59% (VSS)
-     - r42
+     - 0.65%
+     - r73
+
+The drop through the top into the engine, the worst path, is 1.53% in rev A and
+1.78% in rev B (``make check-ir_share``), within the 3%.
 
 Sign-off states the drop as a share of 0.7 V. Its analysis of the top held every
 M9 strap at the supply over its whole length, so it assumed no bump pitch. The

@@ -55,26 +55,19 @@ Every layout gets the same set, named after its level (``LEVEL``).
        ``LEVEL_pins_south.csv``, ``LEVEL_pins_east.csv``
 
 The views are not kept in the repository. They are built again from the tagged
-commit, and have not yet been built from the layouts of the release.
+commit with ``make handoff``, after ``make layout`` or ``make signoff``; in the
+release's clean run every set was written and passed its check (Release
+commit, below).
 
 Status
 ------
 
-Release 1.0 is **not signed off**. The design is signed off when one
-``make signoff`` run from a clean checkout gives SIGNOFF PASS at every level and
-revision and the project's own checks pass, and no such run has been made yet.
-
-The partitions have given SIGNOFF PASS, ``nmt_bank`` in r40 and
-``nmt_msg_engine`` rev A and rev B in r41 and r42. Neither top has given it in a
-recorded run. The rev A top's whole run (r43) passed 28 checks, DRC and LVS
-among them, and failed only ``levels``, which read another engine run's report
-instead of the passing r41. The rev B top passed whole once (r39) with one ECO
-round. With the three ECO rounds that the flow now runs (r44) it passed 28
-checks, and its one failing item was an open row left from an earlier failure.
-
-All of these runs were made on the previous outlines (tile 324.0 x 203.58 um in
-rev A and 324.0 x 199.8 um in rev B). The layouts of the release are built on
-the outlines above and have not yet been signed off.
+Release 1.0 is **signed off**. One ``make signoff`` from a clean checkout of
+commit ``e592e67``, with every whole run made as a release
+(``SIGNOFF_FLAGS=--release``, nothing open), gave SIGNOFF PASS at every level
+and revision, and every one of the project's own checks passed on the routed
+layouts of both revisions (runs r71 to r75, run record "outlines at their
+utilization, budgets from the routed top, both revisions signed off").
 
 Known limits
 ------------
@@ -87,33 +80,17 @@ and static IR drop are estimates. The merged GDS holds each register file as an
 empty cell, and DRC and LVS ran without its layout. The integration notes,
 Estimates, list what rests on these views.
 
-The open items stand in ``signoff/pending``. Each is a target that sign-off does
-not measure, or a sign-off item not yet passed.
+``signoff/pending`` holds no open item at the release. The project's own
+checks of the targets that sign-off does not measure passed in the release run:
+flat timing across the hierarchy (setup at SS +47.0 ps in rev A and +41.6 ps in
+rev B, hold at FF +10.5 ps and +14.9 ps), idle power, the IR share between the
+levels, channels, utilization, Vt mix, scan flush, the four-state reset and the
+rev B pin comparison.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - State
-   * - Flat timing across the hierarchy
-     - -41.8 ps at SS in rev A and -22.1 ps in rev B, on the placed top with the
-       partitions after the clock tree. Not yet run on the routed levels.
-   * - IR share between the levels
-     - The row holds the top's 4.47% of an earlier run. The whole runs since
-       give 1.10% in rev A (r43) and 1.37% in rev B (r44), within the top's
-       2.0%, and 0.31% to 0.59% in the partitions, within 1.0%.
-   * - Idle power
-     - 4.8% of the workload's in rev B (limit 15%), estimated from placement
-       at TT. Not yet run on the routed layouts.
-   * - Channels between partitions
-     - 4.32 um in the floorplan (limit 12 um). Not yet measured on the routed
-       tops.
-   * - Rev B pins
-     - The kept edges and the north order compare equal on the placed tops. The
-       routed tops are not yet compared, and the hand-off requires that
-       comparison.
-   * - ``levels`` of the rev A top
-     - Failed in r43 on another engine run's report, as above.
+The thinnest margins are the rev B engine's setup slack of +9.2 ps and the
+hold slacks of 7.9 to 9.5 ps at every level. The engine's global route in rev B
+ends with 4,517 tracks of overflow and the top's with 276 (rev A) and 324
+(rev B) in the spine; the detailed route clears them with no marker.
 
 The Murphi models of the message protocol and the bank pipeline were written
 after the RTL had been frozen. They check the design as built, passed it, and
@@ -128,55 +105,55 @@ along its whole length. The chip's bump map has not been analysed
 Release commit
 --------------
 
-The release commit is tagged ``v1.0``. Its figures are those of the final
-``make signoff`` run on that commit, which has not been made. Until then the
-table holds the last recorded whole runs, r40 to r44, on the previous outlines,
-and each row names its run. Slack is in ps. Setup is at SS in functional mode,
-and hold is the worst of SS, TT and FF in both modes. Static drop is the worse
-of VDD and VSS, as a share of 0.7 V. Slack and drop are estimates, as above.
+The release is tagged ``v1.0``. Its layouts and sign-off runs were made from
+commit ``e592e67``, and the commits after it up to the tag change only
+documents, the run table and the run record. Slack is in ps. Setup is at SS in
+functional mode, and hold is the worst of SS, TT and FF in both modes. Static
+drop is the worse of VDD and VSS, as a share of 0.7 V. Slack and drop are
+estimates, as above.
 
 .. list-table::
    :header-rows: 1
 
    * - Level and revision
      - Run
-     - Verdict
+     - Verdict (release)
      - Setup slack
      - Hold slack
      - Static drop
      - DRC / LVS
    * - ``nmt_bank``
-     - r40
+     - r71
      - SIGNOFF PASS
-     - +53.7
+     - +22.5
      - +9.1
-     - 0.31%
+     - 0.34%
      - pass / pass
    * - ``nmt_msg_engine`` rev A
-     - r41
+     - r72
      - SIGNOFF PASS
-     - +30.6
-     - +5.9
-     - 0.51%
+     - +40.0
+     - +8.9
+     - 0.40%
      - pass / pass
    * - ``nmt_msg_engine`` rev B
-     - r42
+     - r73
      - SIGNOFF PASS
-     - +17.9
-     - +6.6
-     - 0.59%
+     - +9.2
+     - +7.9
+     - 0.65%
      - pass / pass
    * - ``gunwale_nmt`` rev A
-     - r43
-     - FAIL, 28 passed, ``levels`` failed
-     - +40.3
-     - +7.6
-     - 1.10%
+     - r74
+     - SIGNOFF PASS
+     - +51.0
+     - +9.5
+     - 1.13%
      - pass / pass
    * - ``gunwale_nmt`` rev B
-     - r44
-     - FAIL, 28 passed, one stale open row
-     - +35.2
-     - +8.6
-     - 1.37%
+     - r75
+     - SIGNOFF PASS
+     - +24.1
+     - +8.8
+     - 1.13%
      - pass / pass
