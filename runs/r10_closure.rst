@@ -240,3 +240,149 @@ The project's other checks on the routed tops
 Idle power counts the top's clock tree and rests on the register files'
 typical-only views, so it is an estimate.
 
+The release run: one make signoff from a clean checkout (r71 to r75)
+--------------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean clone of commit
+``e592e67``, with ``build/`` empty, the partitions laid out and signed off side
+by side and each top after its partitions. Every whole run was made as a
+release, so nothing could stay open, and ``levels`` and ``record`` were judged
+at both tops against the figures recorded in r62 to r66. Two earlier starts of
+this run were stopped: the first found that the flow scripts' make, given
+``-j`` and ``-k`` by the side-by-side steps, had no rule for a stage's
+constraints in a clean build, and the second carried the ECO's free mode before
+its loop variable was renamed.
+
+::
+
+    nmt_bank-base: SIGNOFF PASS nmt_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    nmt_msg_engine-base: SIGNOFF PASS nmt_msg_engine-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    nmt_msg_engine-revb: SIGNOFF PASS nmt_msg_engine-revb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    gunwale_nmt-revb: SIGNOFF PASS gunwale_nmt-revb: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    gunwale_nmt-base: SIGNOFF PASS gunwale_nmt-base: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    gunwale_nmt-base: PASS  drc          3 of 3 items passed, 3697 s
+    gunwale_nmt-base: PASS  levels       2 of 2 items passed, 0 s
+    gunwale_nmt-base: PASS  record       25 of 25 items passed, 0 s
+    0 checks failed
+
+``lock`` is not applicable in a clone that has no copy of the locked limits
+beside it; the working tree's runs compare them and pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Setup at SS (ps)
+     - Hold (ps)
+     - Static drop
+     - Power (mW)
+     - Die area (um²)
+     - Verdict
+   * - r71
+     - ``nmt_bank``
+     - +22.5
+     - +9.1
+     - 0.34%
+     - 18.05
+     - 9,321.9
+     - SIGNOFF PASS
+   * - r72
+     - ``nmt_msg_engine``, rev A
+     - +40.0
+     - +8.9
+     - 0.40%
+     - 6.03
+     - 8,255.2
+     - SIGNOFF PASS
+   * - r73
+     - ``nmt_msg_engine``, rev B
+     - +9.2
+     - +7.9
+     - 0.65%
+     - 6.43
+     - 7,534.9
+     - SIGNOFF PASS
+   * - r74
+     - ``gunwale_nmt``, rev A
+     - +51.0
+     - +9.5
+     - 1.13%
+     - 87.27
+     - 65,347.6
+     - SIGNOFF PASS
+   * - r75
+     - ``gunwale_nmt``, rev B
+     - +24.1
+     - +8.8
+     - 1.13%
+     - 87.11
+     - 64,210.3
+     - SIGNOFF PASS
+
+The project's checks in the same run: flat timing +47.0 ps setup at SS and
++10.5 ps hold at FF in rev A, +41.6 ps and +14.9 ps in rev B; idle power 8.0% of
+the workload's in both revisions (estimate); utilization 53.11%, 50.21% and
+55.30%; SLVT 0.2% (bank), 1.9% and 2.8% (engine), 2.0% and 1.2% (top); plain
+channels 4.32 um; the IR share 1.53% and 1.78% on the path into the engine; the
+rev B pins in place; every chain flushed and no control output unknown after
+reset.
+
+Each step's time, from the run's own clock:
+
+::
+
+    step                                      starts at  minutes
+    synthesis nmt_bank                              0.0      0.1
+    synthesis nmt_msg_engine                        0.0      0.1
+    layout nmt_bank-base                            0.1      2.7
+    layout nmt_msg_engine-base                      0.1      2.3
+    layout nmt_msg_engine-revb                      0.1      7.1
+    signoff nmt_msg_engine-base                     2.4     18.9
+    signoff nmt_bank-base                           2.7     15.6
+    synthesis gunwale_nmt                           2.7      0.1
+    layout gunwale_nmt-base                         2.8      5.1
+    signoff nmt_msg_engine-revb                     7.2     18.9
+    layout gunwale_nmt-revb                         7.9      5.2
+    signoff gunwale_nmt-base                       26.1     61.7
+    signoff gunwale_nmt-revb                       26.1     59.6
+    checks                                         87.8     10.6
+
+The whole target took 98 minutes. It ended with status 1: its last test matched
+only a verdict line of the bare words SIGNOFF PASS, where sign-off prints the
+run's name and counts after them, so it listed every run as not passed. The
+test was fixed (``make signoff-verdict``), and run on this run's outputs it
+reports::
+
+    make signoff: SIGNOFF PASS at every level and revision, and every check passed
+
+``make handoff`` then built every view of the five layouts in the same clone in
+2 minutes 50 seconds, and each set passed its check::
+
+    HANDOFF VIEWS PASS gunwale_nmt-base: 43 passed, 0 failed
+    HANDOFF VIEWS PASS gunwale_nmt-revb: 43 passed, 0 failed
+    HANDOFF VIEWS PASS nmt_bank-base: 39 passed, 0 failed
+    HANDOFF VIEWS PASS nmt_msg_engine-base: 39 passed, 0 failed
+    HANDOFF VIEWS PASS nmt_msg_engine-revb: 39 passed, 0 failed
+
+.. figure:: pictures/gunwale_nmt_base_gds.png
+   :width: 100%
+
+   The rev A tile of r74, from its merged GDS.
+
+.. figure:: pictures/gunwale_nmt_revb_gds.png
+   :width: 100%
+
+   The rev B tile of r75, 3.51 um lower, with the same banks at the same places.
+
+What was not checked or stays thin
+----------------------------------
+
+- The engine's rev B setup slack is +9.2 ps, and hold is 7.9 to 9.5 ps above
+  zero at every level.
+- The engine's global route in rev B keeps 4,517 tracks of overflow, and the
+  top's 276 and 324 in the spine. The detailed routes end with no marker.
+- The register files have typical-only views, so every figure through them,
+  power and the static drop are estimates, and their GDS cells are empty.
+- The static drop holds every M9 strap at the supply; the chip's bump map has
+  not been analysed.

@@ -72,3 +72,8 @@ r67,gunwale_nmt-base,6_final,50.1,0.0,10.4,276,0,48285.9,73.9,21147,1.6,r10_clos
 r68,gunwale_nmt-revb,6_final,17.7,0.0,12.1,324,0,47491.5,74.0,20901,1.0,r10_closure.rst
 r69,gunwale_nmt-base,signoff,51.0,-,9.5,-,-,-,-,-,-,r10_closure.rst
 r70,gunwale_nmt-revb,signoff,24.1,-,8.8,-,-,-,-,-,-,r10_closure.rst
+r71,nmt_bank-base,signoff,22.5,0.0,9.1,0,0,4838.1,53.1,21756,0.2,r10_closure.rst
+r72,nmt_msg_engine-base,signoff,40.0,0.0,8.9,962,0,4012.6,50.2,19665,1.8,r10_closure.rst
+r73,nmt_msg_engine-revb,signoff,9.2,0.0,7.9,4517,0,4022.8,55.3,19522,2.6,r10_closure.rst
+r74,gunwale_nmt-base,signoff,51.0,0.0,9.5,276,0,48285.9,73.9,21147,1.6,r10_closure.rst
+r75,gunwale_nmt-revb,signoff,24.1,0.0,8.8,324,0,47491.5,74.0,20901,1.0,r10_closure.rst
