@@ -291,7 +291,7 @@ they had been through sign-off. Each finding was fixed at its cause.
      - Each partition of the top names its own variant's whole run, and
        ``make signoff`` runs each partition before its top, each in a folder
        of its own.
-     - Runs r65 and r66
+     - Runs r74 and r75
    * - P4
      - Flat timing across the hierarchy had run on placement only
        (-41.8 ps).
@@ -386,7 +386,7 @@ the specification's floorplan and clocking sections.
      - No top had been laid out or signed off on the current outlines.
      - medium
      - Both tops rebuilt and signed off.
-     - Runs r60, r61, r65 and r66
+     - Runs r74 and r75, the release's clean run
    * - F5
      - The reset path to the engine's link outputs: the top's share was
        counted as 270 ps but is 240 ps, and the engine's reset pin at its west
@@ -395,7 +395,7 @@ the specification's floorplan and clocking sections.
      - low
      - The engine's resets stand over the middle channel, the link column
        gets 45 ps (engine 375 ps), and the top's share is 225 ps.
-     - Engine whole runs r63 and r64, top whole runs r65 and r66
+     - Engine whole runs r63 and r64, top whole runs r74 and r75
    * - F6
      - A partition's scan ports were budgeted as spine registers, but run to
        the tile's pins with 500 ps: the engine's ``scan_in`` arrived 586 ps
@@ -416,7 +416,7 @@ the specification's floorplan and clocking sections.
        from 4.0 um), so 19 um of the engine hung on M7 alone.
      - low
      - Ten M8 pairs at 21.0 um from 2.0 um, which fit both revisions.
-     - Static drop in runs r65 and r66, ``make check-ir_share``
+     - Static drop in runs r74 and r75, ``make check-ir_share``
    * - F9
      - The utilization band of 0.5 points was not enforced, the floorplan
        check allowing 3 points.

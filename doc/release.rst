@@ -67,7 +67,12 @@ commit ``e592e67``, with every whole run made as a release
 (``SIGNOFF_FLAGS=--release``, nothing open), gave SIGNOFF PASS at every level
 and revision, and every one of the project's own checks passed on the routed
 layouts of both revisions (runs r71 to r75, run record "outlines at their
-utilization, budgets from the routed top, both revisions signed off").
+utilization, budgets from the routed top, both revisions signed off"). The
+target itself ended with status 1, because its last test matched only a
+verdict line of the bare words SIGNOFF PASS; the fixed test, ``make
+signoff-verdict``, reports the pass on that run's outputs. ``make handoff`` built
+every view of the five layouts in the same clone, and each set passed its
+check.
 
 Known limits
 ------------

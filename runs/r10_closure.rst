@@ -1,4 +1,4 @@
-r45 to r66: outlines at their utilization, budgets from the routed top, both revisions signed off
+r45 to r75: outlines at their utilization, budgets from the routed top, both revisions signed off
 ==============================================================================================
 
 The first full pass (r35 to r44) had left the bank at 51.8% against 53% and the
