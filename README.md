@@ -33,6 +33,14 @@ is tagged `v1.0` (doc/release.rst).
 
 RTL freeze is declared at commit `54cb57a`. The RTL has not changed since.
 
+What stays open, though no target is missed: the rev B engine's setup slack is
++9.2 ps and hold is 7.9 to 9.5 ps at every level; the engine's global route in
+rev B keeps 4,517 tracks of overflow and the top's 276 and 324 in the spine,
+which the detailed routes clear; two branches of the top's RTL (an abort of a
+core-register access when the core domain resets during it, and a counter's
+16-bit carry) are not reached by the benches, within the 90% coverage bar; the
+static drop was analysed without the chip's bump map.
+
 | Level | Die (um) | Die area (um2) | Utilization (target) |
 |---|---|---|---|
 | `nmt_bank` | 77.76 x 119.88 | 9,321.9 | 53.1% (53%) |
