@@ -250,6 +250,8 @@ $(foreach step,$(ECO_STEPS),layout-step-$(step)): layout-step-%:
 # top's once its layout and every partition's run are: the two tops' runs together took 14 GB at
 # most, beside three partition runs they might not fit. A run's verdict is kept and the others go on; the target fails at the end if any failed.
 SIGNOFF_FLAGS ?=
+# eight layouts and runs: six at once lets the ECO's layouts go on beside the partitions' runs
+SIGNOFF_JOBS ?= 6
 SIGNOFF_STEPS := $(LAYOUT_STEPS) $(ECO_STEPS)
 # an ECO's runs read its own configuration, signoff/ECO_LEVEL.toml
 signoff_step_config = signoff/$(addsuffix _,$(filter $(ECOS),$(subst -, ,$1)))$(firstword $(subst -, ,$1)).toml
@@ -268,12 +270,13 @@ $(foreach step,$(SIGNOFF_STEPS),signoff-step-$(step)): signoff-step-%: layout-st
 signoff-step-gunwale_nmt-base: signoff-step-nmt_bank-base signoff-step-nmt_msg_engine-base | signoff-step-nmt_msg_engine-revb
 signoff-step-gunwale_nmt-revb: signoff-step-nmt_bank-base signoff-step-nmt_msg_engine-revb | signoff-step-nmt_msg_engine-base
 
-# The ECO's top reads the bank's ECO report and its engine's release report. Its rev B run waits for
-# the release's rev B run, so that at most three top runs (about 7 GB each) go side by side.
+# The ECO's top reads the bank's ECO report and its engine's release report. The four top runs
+# (about 7 GB each) go side by side once the partitions' runs are done, since each takes about two
+# hours, most of it in DRC on one core.
 signoff-step-gunwale_nmt-eco1-base: signoff-step-nmt_bank-eco1 signoff-step-nmt_msg_engine-base \
 	| signoff-step-nmt_bank-base signoff-step-nmt_msg_engine-revb
 signoff-step-gunwale_nmt-eco1-revb: signoff-step-nmt_bank-eco1 signoff-step-nmt_msg_engine-revb \
-	| signoff-step-nmt_bank-base signoff-step-nmt_msg_engine-base signoff-step-gunwale_nmt-revb
+	| signoff-step-nmt_bank-base signoff-step-nmt_msg_engine-base
 
 signoff-steps: $(foreach step,$(SIGNOFF_STEPS),signoff-step-$(step))
 
@@ -283,7 +286,7 @@ signoff-steps: $(foreach step,$(SIGNOFF_STEPS),signoff-step-$(step))
 signoff:
 	@mkdir -p $(STEP_LOGS) $(SIGNOFF_RUNS); rm -f $(STEP_LOGS)/times.csv $(SIGNOFF_RUNS)/layout-*.verdict; \
 	$(call step_clock,make signoff start)
-	@$(MAKE) --no-print-directory -k -j $(LAYOUT_JOBS) signoff-steps; echo "layouts and sign-off runs ended with status $$?"
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-steps; echo "layouts and sign-off runs ended with status $$?"
 	@$(call step_clock,checks start); $(MAKE) --no-print-directory checks > $(STEP_LOGS)/checks.log 2>&1; \
 	  echo $$? > $(STEP_LOGS)/checks.status; $(call step_clock,checks end); cat $(STEP_LOGS)/checks.log
 	@$(call step_clock,make signoff end); python3 flow/step_times.py $(STEP_LOGS)/times.csv
