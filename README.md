@@ -61,9 +61,8 @@ static drop was analysed without the chip's bump map.
 ## Targets against measured results
 
 Sign-off figures are those of release 1.2's clean run (r93 to r97, commit
-`893e0c6`). Those of the project's checks on the tops (Vt mix, idle power,
-flat timing, the drop with the partitions) are release 1.1's, since the
-release run's checks had not ended. Estimates are marked.
+`893e0c6`), and the project's checks are those that the same run ended with.
+Estimates are marked.
 
 | Target (specification) | `nmt_bank` | `nmt_msg_engine` (rev A / rev B) | `gunwale_nmt` (rev A / rev B) | Source |
 |---|---|---|---|---|
@@ -72,15 +71,15 @@ release run's checks had not ended. Estimates are marked.
 | Port budgets, uncertainty, derates (sdc, constrained, exceptions) | pass | pass / pass | pass / pass | whole sign-off runs |
 | Slew, capacitance, fanout | pass | pass / pass | pass / pass | whole sign-off runs |
 | DRC, LVS | pass, pass | pass, pass | pass, pass | whole sign-off runs |
-| Static IR drop, 1.0% per partition, 2.0% top, 3% per rail | 0.34% | 0.40% / 0.60% | 1.13% / 1.42% (with the engine 1.53% / 1.93% in release 1.1) | whole sign-off runs, `make check-ir_share` |
-| SLVT at most 25% of cells | 0.2% | 1.9% / 0.6% | 2.0% / 2.1% | `make check-vt_mix` |
+| Static IR drop, 1.0% per partition, 2.0% top, 3% per rail | 0.34% | 0.40% / 0.60% | 1.13% / 1.42% (with the engine 1.53% / 2.02%) | whole sign-off runs, `make check-ir_share` |
+| SLVT at most 25% of cells | 0.2% | 1.9% / 0.6% | 2.0% / 1.0% | `make check-vt_mix` |
 | Utilization: bank 53%, engine 50% (55% rev B), within 0.5 points | 53.11% | 50.21% / 55.27% | | `make check-utilization` |
 | Plain channels at most 12 um | | | 4.32 / 4.32 um | `make check-channels` |
 | Bank latency at most 7 cycles | 3 | | | bank bench |
 | One request per cycle per bank | 100% | | 100% per source | benches |
 | One flit per cycle each way per network | | | 100% | top bench |
 | Idle power at most 15% of the workload's | | | 8.0% / 7.7% (estimate) | `make check-idle_power` |
-| Flat timing across the hierarchy, setup at SS, hold at FF | | | +47.0 ps, +10.5 ps / +54.6 ps, +14.2 ps (release 1.1) | `make check-flat_timing` |
+| Flat timing across the hierarchy, setup at SS, hold at FF | | | +47.0 ps, +10.5 ps / +72.5 ps, +15.9 ps | `make check-flat_timing` |
 | Rev B pins: kept edges unchanged, north order kept, same bank GDS | | | pass | `make check-revb_pins` |
 | Stage report of each routed layout | pass | pass / pass | pass / pass | `make check-report_stage` on the release 1.2 layouts |
 | Outline (die area limit) | 9,321.9 um2 (9,420) | 8,255.2 um2 (8,350) | 65,347.6 um2 (66,000) | whole sign-off runs |
