@@ -57,7 +57,7 @@ Every layout gets the same set, named after its level (``LEVEL``).
 The views are not kept in the repository. They are built again from a release's
 commit with ``make handoff``, after ``make layout`` or ``make signoff``; in each
 release's clean run every set was written and passed its check (Status at
-1.1, Status at 1.0, below; release 1.2's run had not reached them). From ECO 1 on, ``make handoff``
+1.2, 1.1 and 1.0, below). From ECO 1 on, ``make handoff``
 gives the ECO's views of the bank and both tops and ``HANDOFF_ECO=`` gives
 release 1.2's (integration notes).
 
@@ -160,10 +160,9 @@ The register files have typical-only views, so every slack through an SRAM,
 the partitions' and the top's SS and FF Liberty views, power, idle power and
 the static drop are estimates, and their GDS cells are empty.
 
-The project's flat timing and idle power of release 1.2 wait for the release
-run's checks; on release 1.1's layouts they gave setup +47.0 and +54.6 ps, hold
-+10.5 and +14.2 ps, and idle power 8.0% and 7.7% of the workload's
-(estimate).
+The project's checks of the release run gave flat timing across the
+hierarchy of +47.0 ps setup and +10.5 ps hold in rev A and +72.5 and +15.9 ps
+in rev B, and idle power of 8.0% and 7.7% of the workload's (estimate).
 
 The thinnest margins are hold, 7.8 to 9.6 ps at every level, each on a scan
 hop between registers on different gated branches. The rev B engine's global
