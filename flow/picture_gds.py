@@ -28,6 +28,7 @@ WIRE_PLANES = (
 SUPPLY_STRAP = (0xffffff, 0.08)
 SUPPLY_EDGE = (0xffffff, 0.3)
 MACRO = (0x868e96, 0.9)
+MARK = 0xff2d55
 FRAME = 0xffffff
 
 # straps of the grid below M8 and every shape on M8 and M9
@@ -46,6 +47,7 @@ def parse_arguments():
     parser.add_argument("--macro-lef", action="append", default=[], help="a macro's LEF, for its size")
     parser.add_argument("--filler-cells", default=r"(FILLER|DECAP|TAPCELL)", help="masters that hold no logic")
     parser.add_argument("--title", default="", help="text at the head of the legend")
+    parser.add_argument("--mark", help="a file whose lines begin with the names of instances to mark")
     parser.add_argument("--png", action="append", nargs=2, metavar=("FILE", "WIDTH"), required=True)
     parser.add_argument("--jobs", type=int, default=1, help="processes that rasterize planes side by side")
     return parser.parse_args()
@@ -69,11 +71,12 @@ def platform_layers(lyp):
     return layers
 
 
-def read_def(path, masters):
+def read_def(path, masters, marked=frozenset()):
     # the header and COMPONENTS alone are read, since the top's DEF is large
     units = None
     die = None
     placed = []
+    points = []
     inside = False
     component = re.compile(r"-\s+(\S+)\s+(\S+)\s.*\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
     with open(path) as def_file:
@@ -92,9 +95,11 @@ def read_def(path, masters):
                 if match and match.group(2) in masters:
                     placed.append((match.group(1), match.group(2), int(match.group(3)) / units,
                                    int(match.group(4)) / units, match.group(5)))
+                if match and match.group(1) in marked:
+                    points.append(db.DPoint(int(match.group(3)) / units, int(match.group(4)) / units))
     if units is None or die is None or not inside:
         sys.exit(f"picture_gds: {path} lacks UNITS, DIEAREA or COMPONENTS")
-    return db.DBox(*(value / units for value in die)), placed
+    return db.DBox(*(value / units for value in die)), placed, points
 
 
 def partition_boxes(layout, components, labels):
@@ -246,12 +251,14 @@ def labels(partitions, die, width, height, size):
     return pixel_mask(plates, width, height), pixel_mask(texts, width, height)
 
 
-def legend(width, size, title):
+def legend(width, size, title, marked):
     # swatches drawn as the picture draws them: cells and wires filled, the supply's edges, the
     # SRAMs framed
     entries = [("LOGIC", CELL_PLANES[1][1], None)]
     entries += [(name, value, None) for name, value, *_ in WIRE_PLANES]
     entries += [("SUPPLY", None, SUPPLY_EDGE[0]), ("SRAM", MACRO[0], FRAME)]
+    if marked:
+        entries += [("MARKED", MARK, None)]
     for text in ([title] if title else []) + [""]:
         for scale in (1.0, 0.9, 0.8, 0.7):
             image = legend_row(width, max(10, round(size * scale)), text, entries)
@@ -315,7 +322,13 @@ def main():
     layout.read(arguments.gds)
     top = layout.top_cell()
     dbu = layout.dbu
-    die, components = read_def(arguments.def_file, set(arguments.partition))
+    marked = set()
+    if arguments.mark:
+        with open(arguments.mark) as mark_file:
+            marked = {line.split()[0] for line in mark_file if line.strip()}
+    die, components, points = read_def(arguments.def_file, set(arguments.partition), marked)
+    if len(points) != len(marked):
+        sys.exit(f"picture_gds: {arguments.def_file} places {len(points)} of the {len(marked)} instances to mark")
     names = dict(item.split("=", 1) for item in arguments.name)
     partitions = partition_boxes(layout, components, names)
     if arguments.partition and not partitions:
@@ -368,7 +381,13 @@ def main():
         plates, texts = labels(partitions, die, width, height, size)
         paint(image, plates, 0x000000, 0.7)
         paint(image, texts, 0xffffff, 1.0)
-        key = legend(width, round(0.75 * size), arguments.title)
+        # marked cells as dots of a few pixels, since a cell is about one pixel wide
+        dot = (2 + width // 400) * die.width() / width
+        dots = db.Region()
+        for point in points:
+            dots.insert(db.DBox(point, point).enlarged(dot, dot).to_itype(dbu))
+        paint(image, rasterize(dots, die, dbu, width, height), MARK, 1.0)
+        key = legend(width, round(0.75 * size), arguments.title, bool(marked))
         if key is not None:
             image = numpy.concatenate([image, key])
         write_png(image, path)

@@ -22,7 +22,7 @@ gds-picture-$1-$2:
 	  --def $(call picture_results,$1,$2)/6_final.def --layer-properties $(ORFS_PLATFORM_DIR)/KLayout/asap7.lyp \
 	  $(foreach partition,$(LEVEL_BLACKBOXES_$1),--partition $(partition)) $(picture_names_$1) \
 	  $(foreach macro,$(call picture_macros,$1),--macro-lef $(ORFS_PLATFORM_DIR)/lef/$(macro).lef) \
-	  --title "$1 $2" --jobs $(PICTURE_JOBS) \
+	  --title "$(or $(PICTURE_TITLE),$1 $2)" $(if $(PICTURE_MARK),--mark $(PICTURE_MARK)) --jobs $(PICTURE_JOBS) \
 	  --png $(call picture_out,$1,$2)/6_final_gds.png $(PICTURE_WIDTH) \
 	  --png $(call picture_out,$1,$2)/6_final_gds_small.png $(PICTURE_SMALL_WIDTH)
 
@@ -57,13 +57,14 @@ run-pictures:
 	  fi; \
 	done
 
-# ECO 1's routed layouts, drawn the same way from their own results; the ECO has no global route
-# of its own, so no congestion map
+# ECO 1's routed layouts, drawn the same way from their own results with the added cells marked;
+# the ECO has no global route of its own, so no congestion map
 ECO1_PICTURES := nmt_bank-base gunwale_nmt-base gunwale_nmt-revb
 .PHONY: eco1-pictures
 eco1-pictures:
 	@for item in $(ECO1_PICTURES); do \
 	  level=$${item%-*}; rev=$${item#*-}; out=$(ECO1_BUILD)/$$level/$$rev/reports; \
-	  $(MAKE) --no-print-directory gds-picture-$$item PICTURE_RESULTS=$(ECO1_BUILD)/$$level/$$rev PICTURE_OUT=$$out || exit 1; \
+	  $(MAKE) --no-print-directory gds-picture-$$item PICTURE_RESULTS=$(ECO1_BUILD)/$$level/$$rev PICTURE_OUT=$$out \
+	    PICTURE_TITLE="$$level $$rev eco 1" PICTURE_MARK=$(ECO1_BUILD)/$$level/$$rev/eco1_added_cells.txt || exit 1; \
 	  convert $$out/6_final_gds_small.png -dither None -colors 256 PNG8:runs/pictures/$${level}_$${rev}_eco1_gds.png || exit 1; \
 	done
