@@ -103,3 +103,5 @@ r98,nmt_bank-eco1,signoff,6.3,0.0,9.1,-,0,4858.0,53.3,21979,0.5,r16_eco1.rst
 r99,gunwale_nmt-eco1-base,signoff-stopped,51.1,0.0,9.6,-,0,48289.8,73.9,21186,1.6,r16_eco1.rst
 r100,gunwale_nmt-eco1-revb,signoff-stopped,66.9,0.0,9.6,-,0,47535.5,74.0,20902,0.8,r16_eco1.rst
 r101,gunwale_nmt-revb,signoff-slack,67.0,0.0,9.6,18,-,-,-,-,-,r15_release_1_2.rst
+r102,gunwale_nmt-eco1-base,signoff-record,51.1,0.0,9.6,-,-,-,-,-,-,r17_release_1_3.rst
+r103,gunwale_nmt-eco1-revb,signoff-record,66.9,0.0,9.6,-,-,-,-,-,-,r17_release_1_3.rst

@@ -22,6 +22,54 @@ gunwale_nmt-base,setup_slack_ns,0.051
 gunwale_nmt-base,synth_cells,10763
 gunwale_nmt-base,timed_endpoints,17138
 gunwale_nmt-base,wire_length_um,363665
+gunwale_nmt-eco1-base,bench_cycles,6286
+gunwale_nmt-eco1-base,bench_flit_rate_pct,100
+gunwale_nmt-eco1-base,bench_hot_atomics_rate_pct,100
+gunwale_nmt-eco1-base,bench_hot_word_rate_pct,100
+gunwale_nmt-eco1-base,bench_idle_end_ns,5704
+gunwale_nmt-eco1-base,bench_idle_start_ns,5249
+gunwale_nmt-eco1-base,bench_load_latency_cycles,9
+gunwale_nmt-eco1-base,bench_request_rate_pct,100
+gunwale_nmt-eco1-base,bench_two_bank_rate_pct,100
+gunwale_nmt-eco1-base,bench_workload_end_ns,5204
+gunwale_nmt-eco1-base,bench_workload_start_ns,240
+gunwale_nmt-eco1-base,cell_area_um2,2623.36
+gunwale_nmt-eco1-base,core_area_um2,65347.6
+gunwale_nmt-eco1-base,die_area_um2,65347.6
+gunwale_nmt-eco1-base,excepted_endpoints,494
+gunwale_nmt-eco1-base,exceptions,13
+gunwale_nmt-eco1-base,hold_slack_ns,0.009565
+gunwale_nmt-eco1-base,max_delays_ns,0.9
+gunwale_nmt-eco1-base,period_ns,0.909
+gunwale_nmt-eco1-base,power_mw,87.6915
+gunwale_nmt-eco1-base,setup_slack_ns,0.051073
+gunwale_nmt-eco1-base,synth_cells,10798
+gunwale_nmt-eco1-base,timed_endpoints,17138
+gunwale_nmt-eco1-base,wire_length_um,363913
+gunwale_nmt-eco1-revb,bench_cycles,6286
+gunwale_nmt-eco1-revb,bench_flit_rate_pct,100
+gunwale_nmt-eco1-revb,bench_hot_atomics_rate_pct,100
+gunwale_nmt-eco1-revb,bench_hot_word_rate_pct,100
+gunwale_nmt-eco1-revb,bench_idle_end_ns,5704
+gunwale_nmt-eco1-revb,bench_idle_start_ns,5249
+gunwale_nmt-eco1-revb,bench_load_latency_cycles,9
+gunwale_nmt-eco1-revb,bench_request_rate_pct,100
+gunwale_nmt-eco1-revb,bench_two_bank_rate_pct,100
+gunwale_nmt-eco1-revb,bench_workload_end_ns,5204
+gunwale_nmt-eco1-revb,bench_workload_start_ns,240
+gunwale_nmt-eco1-revb,cell_area_um2,2590.12
+gunwale_nmt-eco1-revb,core_area_um2,64210.3
+gunwale_nmt-eco1-revb,die_area_um2,64210.3
+gunwale_nmt-eco1-revb,excepted_endpoints,494
+gunwale_nmt-eco1-revb,exceptions,13
+gunwale_nmt-eco1-revb,hold_slack_ns,0.009586
+gunwale_nmt-eco1-revb,max_delays_ns,0.9
+gunwale_nmt-eco1-revb,period_ns,0.909
+gunwale_nmt-eco1-revb,power_mw,87.4045
+gunwale_nmt-eco1-revb,setup_slack_ns,0.066865
+gunwale_nmt-eco1-revb,synth_cells,10798
+gunwale_nmt-eco1-revb,timed_endpoints,17138
+gunwale_nmt-eco1-revb,wire_length_um,355682
 gunwale_nmt-revb,bench_cycles,5180
 gunwale_nmt-revb,bench_flit_rate_pct,100
 gunwale_nmt-revb,bench_hot_word_rate_pct,100
