@@ -173,5 +173,7 @@ the tops' whole runs and were not judged; on narrow runs flat timing gave setup
 ``make handoff`` built and checked the ECO views of the bank and both tops and
 the release views of the engine (``HANDOFF VIEWS PASS`` on all five sets).
 
-Left open: the tops' whole runs, and the clean ``make signoff
-SIGNOFF_FLAGS=--release`` that would make this release 1.3.
+Left open here: the tops' whole runs, and the clean ``make signoff
+SIGNOFF_FLAGS=--release`` that would make this release 1.3. Both were made
+later and passed (r110 and r111 in the run record of release 1.3, with the
+tops' power and drop that this table leaves out).

@@ -105,3 +105,11 @@ r100,gunwale_nmt-eco1-revb,signoff-stopped,66.9,0.0,9.6,-,0,47535.5,74.0,20902,0
 r101,gunwale_nmt-revb,signoff-slack,67.0,0.0,9.6,18,-,-,-,-,-,r15_release_1_2.rst
 r102,gunwale_nmt-eco1-base,signoff-record,51.1,0.0,9.6,-,-,-,-,-,-,r17_release_1_3.rst
 r103,gunwale_nmt-eco1-revb,signoff-record,66.9,0.0,9.6,-,-,-,-,-,-,r17_release_1_3.rst
+r104,nmt_bank-base,signoff,22.5,0.0,9.1,0,0,4838.1,53.1,21756,0.2,r17_release_1_3.rst
+r105,nmt_msg_engine-base,signoff,40.0,0.0,8.9,962,0,4012.6,50.2,19665,1.8,r17_release_1_3.rst
+r106,nmt_msg_engine-revb,signoff,25.2,0.0,7.8,1679,0,4020.5,55.3,19682,0.6,r17_release_1_3.rst
+r107,gunwale_nmt-base,signoff,51.0,0.0,9.5,276,0,48285.9,73.9,21147,1.6,r17_release_1_3.rst
+r108,gunwale_nmt-revb,signoff,67.0,0.0,9.6,18,0,47531.4,74.0,20860,0.8,r17_release_1_3.rst
+r109,nmt_bank-eco1,signoff,6.3,0.0,9.1,-,0,4858.0,53.3,21979,0.5,r17_release_1_3.rst
+r110,gunwale_nmt-eco1-base,signoff,51.1,0.0,9.6,-,0,48289.8,73.9,21186,1.6,r17_release_1_3.rst
+r111,gunwale_nmt-eco1-revb,signoff,66.9,0.0,9.6,-,0,47535.5,74.0,20902,0.8,r17_release_1_3.rst
