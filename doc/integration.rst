@@ -34,8 +34,9 @@ Revisions
 The south edge stays at y = 0 and the west edge at x = 0 in both revisions.
 The derivation of every outline is in Floorplan, Outline sizing.
 
-Every figure below comes from the release's clean ``make signoff`` run, r71 to
-r75, on these outlines, unless it names another run.
+Every figure below comes from release 1.0's clean ``make signoff`` run, r71 to
+r75, on these outlines, unless it names another run. Later releases' figures
+are in the release notes.
 
 Views
 -----

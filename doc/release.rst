@@ -61,6 +61,141 @@ release's clean run every set was written and passed its check (Status at
 gives the ECO's views of the bank and both tops and ``HANDOFF_ECO=`` gives
 release 1.2's (integration notes).
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with ECO 1, fetch-and-OR (op 11) and fetch-and-AND
+(op 12) at 32 and 64 bits, added as a functional ECO on the routed layouts of
+the bank and of both tops (Specification, ECO 1). The RTL, benches and layout
+scripts of release 1.2 are unchanged and still build its layouts. The ECO is
+the patch ``eco/eco1.patch``, which make applies to a copy, and a gate-level
+edit of the routed databases.
+
+Tapeout set
+~~~~~~~~~~~
+
+The views to tape out are those of ``make handoff`` on the release commit, in
+``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rev A
+     - Rev B
+     - Layout
+   * - ``gunwale_nmt``
+     - ``gunwale_nmt-eco1-base``
+     - ``gunwale_nmt-eco1-revb``
+     - ECO 1 on the release 1.2 top
+   * - ``nmt_bank``
+     - ``nmt_bank-eco1``
+     - the same
+     - ECO 1 on the release 1.2 bank, one layout for both revisions
+   * - ``nmt_msg_engine``
+     - ``nmt_msg_engine-base``
+     - ``nmt_msg_engine-revb``
+     - release 1.2, which ECO 1 leaves unchanged
+
+``make handoff HANDOFF_ECO=`` gives release 1.2's views of every level, which
+answer ops 11 and 12 with an error.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+- Ops 11 and 12 are served like add: the response is the old value, memory
+  gets its OR or AND with the operand, a 32-bit one changes the half that
+  ``req_addr[2]`` selects, remote ones travel as one flit to the owner's bank,
+  and both count in ``ATOMICS``. Ops 13 to 15 stay reserved (Interface,
+  Requests). Release 1.2 answered 11 and 12 with an error.
+- The bank's routed layout gained 223 cells (64 AO21 on the result register's
+  D pins, 129 per-bit terms, 30 decodes and buffers) and each top's 39 (rev A)
+  or 42 (rev B). No start cell was removed, resized or moved, and the clock
+  tree, pins and outlines are those of release 1.2 (``[frozen]`` in each ECO
+  run). The forwarding loop's slack at sign-off went from +29.7 to +6.3 ps.
+- The message engine is unchanged and keeps its release 1.2 layouts and runs.
+- ``make signoff`` builds release 1.2's layouts, then the ECO's, and runs the
+  eight whole runs, the four top runs side by side, and the project's checks
+  on both sets of layouts. ``make handoff`` gives the tapeout set above.
+
+Status at 1.3
+~~~~~~~~~~~~~
+
+One ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``f9c8002``, with no ``build/``, gave SIGNOFF PASS at every frozen level and
+revision and at every ECO configuration, with ``lock`` and ``record`` judged
+at all eight, ``levels`` at the tops and ``frozen`` and the ECO's goals at the
+ECO levels (runs r104 to r111, run record "release 1.3"). Every one of the
+project's checks in the target passed on the release's and the ECO's layouts,
+and ``make handoff`` in the same clone built and checked the tapeout set.
+``signoff/pending`` is empty. Release 1.3 is therefore **signed off**. It is
+commit ``f9c8002``, which also gives its layouts and figures; its run record
+and these notes landed after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and revision
+     - Run
+     - Verdict (release)
+     - Setup slack
+     - Hold slack
+     - Static drop
+     - DRC / LVS
+   * - ``nmt_bank-eco1``
+     - r109
+     - SIGNOFF PASS
+     - +6.3
+     - +9.1
+     - 0.34%
+     - pass / pass
+   * - ``nmt_msg_engine`` rev A
+     - r105
+     - SIGNOFF PASS
+     - +40.0
+     - +8.9
+     - 0.40%
+     - pass / pass
+   * - ``nmt_msg_engine`` rev B
+     - r106
+     - SIGNOFF PASS
+     - +25.2
+     - +7.8
+     - 0.60%
+     - pass / pass
+   * - ``gunwale_nmt-eco1-base``
+     - r110
+     - SIGNOFF PASS
+     - +51.1
+     - +9.6
+     - 1.13%
+     - pass / pass
+   * - ``gunwale_nmt-eco1-revb``
+     - r111
+     - SIGNOFF PASS
+     - +66.9
+     - +9.6
+     - 1.41%
+     - pass / pass
+
+The frozen levels of release 1.2 passed again in the same run (r104, r107,
+r108), with the figures of release 1.2. Slack is in ps, as at 1.2, and slack
+and drop are estimates.
+
+Known limits at 1.3
+~~~~~~~~~~~~~~~~~~~
+
+The forwarding loop keeps +6.3 ps at SS after the ECO, the bank's thinnest
+setup margin; Vt swaps of the start cells on it, the next remedy, are barred by
+the ``[frozen]`` table. Hold stays at 7.8 to 9.6 ps at every level.
+
+A reserved op (13 to 15) with a remote address is answered by the local bank
+and counts in ``BANK_REQUESTS``. Whether one that arrives from the network
+counts there is neither specified nor checked.
+
+The limits of 1.2 (typical-only register file views, surviving mutants, no
+bump map) stand.
+
 Release 1.2
 -----------
 
