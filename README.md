@@ -14,37 +14,37 @@ closed at FF, and is hardened as four instances of the bank partition
 Rev A keeps the base outline, 324.0 x 201.69 um. Rev B gives up a 3.51 um strip
 of the north edge, all of it from the engine's height.
 
-![The routed tile, rev A, drawn from its merged GDS: four banks along the south edge, the engine along the north edge, the spine of crossbars between them](runs/pictures/gunwale_nmt_base_gds.png)
+![The routed tile of release 1.3, rev A, drawn from its merged GDS: four banks along the south edge, the engine along the north edge, the spine of crossbars between them, and the cells added by ECO 1 marked in red](runs/pictures/gunwale_nmt_base_eco1_gds.png)
 
 ## Status
 
-Release 1.2, commit `893e0c6` (layouts and figures from the same commit), gave
-**SIGNOFF PASS** at every level and revision in its clean
-`make signoff SIGNOFF_FLAGS=--release`: `nmt_bank`, `nmt_msg_engine` rev A and
-rev B and `gunwale_nmt` rev A and rev B, with `lock`, `levels` and `record`
-judged (runs r93 to r97, run record "release 1.2"), and `make handoff` in the
-same clone passed on all five view sets. Every one of the project's checks
-in the target passed, the stage report of all five layouts among them, so
-release 1.2 is **signed off**. Release 1.1 is commit `c516775` (figures from
-`c693a56`), and release 1.0 is commit `493321a` (figures from `e592e67`), as
-doc/release.rst gives. `signoff/pending` and `tb/pending` are empty. The
-register files have typical-only views, so the figures that rest on them are
-estimates.
+Release 1.3, commit `f9c8002` (layouts and figures from the same commit), is
+release 1.2 with ECO 1, fetch-and-OR and fetch-and-AND, edited into the routed
+bank and both tops. Its clean `make signoff SIGNOFF_FLAGS=--release` gave
+**SIGNOFF PASS** at every frozen level and revision (`nmt_bank`,
+`nmt_msg_engine` rev A and rev B, `gunwale_nmt` rev A and rev B) and at every
+ECO configuration (`nmt_bank-eco1`, `gunwale_nmt-eco1-base`,
+`gunwale_nmt-eco1-revb`), with `lock` and `record` judged at all eight,
+`levels` at the tops and `frozen` and the ECO's goals at the ECO levels (runs
+r104 to r111, run record "release 1.3"). Every one of the project's checks in
+the target passed on both sets of layouts, and `make handoff` in the same
+clone built and checked the tapeout set: ECO 1's bank and tops with release
+1.2's engine (doc/release.rst, Tapeout set). Release 1.3 is **signed off**.
+Release 1.2 is commit `893e0c6`, release 1.1 commit `c516775` (figures from
+`c693a56`) and release 1.0 commit `493321a` (figures from `e592e67`).
+`signoff/pending` and `tb/pending` are empty. The register files have
+typical-only views, so the figures that rest on them are estimates.
 
 RTL freeze is declared at commit `54cb57a`, and the RTL and benches of the
-released design are held by the lock. In release 1.2 the rev B engine's SRAM
-row stands on the placer's macro grid inside its core (8.160 um), the stage
-report of every routed layout passes, and `make signoff` counts it.
+frozen design are held by the lock. ECO 1 changes them only through
+`eco/eco1.patch`, which make applies to a copy, so the tree still builds
+release 1.2's layouts, and the ECO is a gate-level edit of those layouts (run
+record "ECO 1"): 223 cells added in the bank and 39 and 42 in the tops, none
+removed, resized or moved.
 
-ECO 1 (fetch-and-OR and fetch-and-AND, run record "ECO 1") is in progress on
-the routed layouts of release 1.2 and is not released: the patch, the edit of
-the bank and both tops, the proofs and the bank's whole sign-off run (SIGNOFF
-PASS, 223 cells added, setup +6.3 ps) are done; the tops' whole runs and the
-clean release run of ECO 1 are not. `make signoff` on this tree builds and
-judges the ECO too; release 1.2 is built from its own commit.
-
-What stays open, though no target is missed: hold slack is 7.8 to 9.6 ps at
-every level; the rev B engine's global route keeps 1,679 tracks of overflow
+What stays open, though no target is missed: the bank's forwarding loop keeps
++6.3 ps of setup slack after ECO 1, and hold slack is 7.8 to 9.6 ps at every
+level; the rev B engine's global route keeps 1,679 tracks of overflow
 against 962 in rev A, all cleared by the detailed route; the mutants that
 survive change no port in functional mode, and a scan capture test or an SRAM
 power test would be needed to catch the test-pin and power-saving ones; the
@@ -52,7 +52,7 @@ static drop was analysed without the chip's bump map.
 
 | Level | Die (um) | Die area (um2) | Utilization (target) |
 |---|---|---|---|
-| `nmt_bank` | 77.76 x 119.88 | 9,321.9 | 53.1% (53%) |
+| `nmt_bank` (ECO 1) | 77.76 x 119.88 | 9,321.9 | 53.3% (53%) |
 | `nmt_msg_engine`, rev A | 205.2 x 40.23 | 8,255.2 | 50.2% (50%) |
 | `nmt_msg_engine`, rev B | 205.2 x 36.72 | 7,534.9 | 55.3% (55%) |
 | `gunwale_nmt`, rev A | 324.0 x 201.69 | 65,347.6 | |
@@ -60,31 +60,34 @@ static drop was analysed without the chip's bump map.
 
 ## Targets against measured results
 
-Sign-off figures are those of release 1.2's clean run (r93 to r97, commit
-`893e0c6`), and the project's checks are those that the same run ended with.
+The figures are those of the tapeout set in release 1.3's clean run (r105,
+r106 and r109 to r111, commit `f9c8002`), with the project's checks that the
+same run ended with: ECO 1's bank and tops and release 1.2's engine.
 Estimates are marked.
 
-| Target (specification) | `nmt_bank` | `nmt_msg_engine` (rev A / rev B) | `gunwale_nmt` (rev A / rev B) | Source |
+| Target (specification) | `nmt_bank` (ECO 1) | `nmt_msg_engine` (rev A / rev B) | `gunwale_nmt` (ECO 1, rev A / rev B) | Source |
 |---|---|---|---|---|
-| Setup at SS, 909 ps with 27 ps uncertainty and 5% OCV | +22.5 ps | +40.0 / +25.2 ps | +51.0 / +67.0 ps | whole sign-off runs |
-| Hold at SS and FF, 8 ps uncertainty | +9.1 ps | +8.9 / +7.8 ps | +9.5 / +9.6 ps | whole sign-off runs |
+| Setup at SS, 909 ps with 27 ps uncertainty and 5% OCV | +6.3 ps | +40.0 / +25.2 ps | +51.1 / +66.9 ps | whole sign-off runs |
+| Hold at SS and FF, 8 ps uncertainty | +9.1 ps | +8.9 / +7.8 ps | +9.6 / +9.6 ps | whole sign-off runs |
 | Port budgets, uncertainty, derates (sdc, constrained, exceptions) | pass | pass / pass | pass / pass | whole sign-off runs |
 | Slew, capacitance, fanout | pass | pass / pass | pass / pass | whole sign-off runs |
 | DRC, LVS | pass, pass | pass, pass | pass, pass | whole sign-off runs |
-| Static IR drop, 1.0% per partition, 2.0% top, 3% per rail | 0.34% | 0.40% / 0.60% | 1.13% / 1.42% (with the engine 1.53% / 2.02%) | whole sign-off runs, `make check-ir_share` |
-| SLVT at most 25% of cells | 0.2% | 1.9% / 0.6% | 2.0% / 1.0% | `make check-vt_mix` |
-| Utilization: bank 53%, engine 50% (55% rev B), within 0.5 points | 53.11% | 50.21% / 55.27% | | `make check-utilization` |
+| Static IR drop, 1.0% per partition, 2.0% top, 3% per rail | 0.34% | 0.40% / 0.60% | 1.13% / 1.41% (with the engine 1.54% / 2.02%) | whole sign-off runs, `make check-ir_share-eco1` |
+| SLVT at most 25% of cells | 0.5% | 1.9% / 0.6% | 2.0% / 1.0% | `make check-vt_mix` |
+| Utilization: bank 53%, engine 50% (55% rev B), within 0.5 points | 53.33% | 50.21% / 55.27% | | `make check-utilization` |
 | Plain channels at most 12 um | | | 4.32 / 4.32 um | `make check-channels` |
 | Bank latency at most 7 cycles | 3 | | | bank bench |
 | One request per cycle per bank | 100% | | 100% per source | benches |
 | One flit per cycle each way per network | | | 100% | top bench |
-| Idle power at most 15% of the workload's | | | 8.0% / 7.7% (estimate) | `make check-idle_power` |
-| Flat timing across the hierarchy, setup at SS, hold at FF | | | +47.0 ps, +10.5 ps / +72.5 ps, +15.9 ps | `make check-flat_timing` |
-| Rev B pins: kept edges unchanged, north order kept, same bank GDS | | | pass | `make check-revb_pins` |
-| Stage report of each routed layout | pass | pass / pass | pass / pass | `make check-report_stage` on the release 1.2 layouts |
+| Hot word of mixed atomics, one per cycle (ECO 1's goal) | | | 100% | top bench |
+| Idle power at most 15% of the workload's | | | 8.5% / 8.2% (estimate) | `make check-idle_power-eco1` |
+| Flat timing across the hierarchy, setup at SS, hold at FF | | | +47.1 ps, +10.5 ps / +72.3 ps, +15.8 ps | `make check-flat_timing-eco1` |
+| Rev B pins: kept edges unchanged, north order kept, same bank GDS | | | pass | `make check-revb_pins-eco1` |
+| Stage report of each routed layout | pass | pass / pass | pass / pass | `make check-report_stage` |
+| ECO 1: cells added (at most 1,000 bank, 200 top), nets routed again | 223, 392 | | 39, 114 / 42, 79 | ECO sign-off runs |
 | Outline (die area limit) | 9,321.9 um2 (9,420) | 8,255.2 um2 (8,350) | 65,347.6 um2 (66,000) | whole sign-off runs |
 | Coverage of the RTL, lines / branches | 100% / 100% | 100% / 100% | 100% / 100% | whole sign-off runs |
-| Sign-off verdict, as a release | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | runs r93 to r97 |
+| Sign-off verdict, as a release | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | runs r105, r106, r109 to r111 |
 
 ## Building and testing
 
