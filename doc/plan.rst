@@ -722,10 +722,9 @@ figure, which is the higher, is used and nothing is added. Each SRAM wrapper
 gates its read and write clocks by the port's enable, so an SRAM draws clock
 energy only on an access.
 
-The figures below come from the whole sign-off runs named beside them: the
-partitions' and the tile's from the clean release run of release 1.2 (r93 to
-r97), and idle power from release 1.1's checks, whose inputs release 1.2
-leaves unchanged in rev A.
+The figures below come from the clean run of release 1.3 (r105, r106 and r109
+to r111, and its checks), on ECO 1's bank and tile and release 1.2's engine.
+ECO 1's workload adds a hot word of mixed atomics to the tile's.
 Power is sign-off's, over the sustained part of the workload run at TT
 (0.7 V), and the drop is a share of 0.7 V. All of them rest on the register
 files' typical-only views, so they are estimates.
@@ -740,24 +739,23 @@ files' typical-only views, so they are estimates.
      - 22 x 5.9 = 130 mW
      - the SRAMs' Liberty
    * - Power of the sustained workload, ``nmt_bank``
-     - 18.05 mW, 3.60 of it in the four SRAMs
-     - r93
+     - 18.21 mW (18.05 mW before ECO 1, 3.60 of it in the four SRAMs)
+     - r109 (r93)
    * - Power of the sustained workload, ``nmt_msg_engine``
      - 6.03 mW (rev A) and 6.22 mW (rev B), 1.21 of each in the six SRAMs
-     - r94, r95
+     - r105, r106
    * - Power of the sustained workload, the tile (every level)
-     - 87.27 mW (rev A) and 86.98 mW (rev B)
-     - r96, r97
+     - 87.69 mW (rev A) and 87.40 mW (rev B)
+     - r110, r111
    * - Idle power, standard cells (limit 15% of the workload's)
-     - 8.0% (rev A). Rev B's waits for the release run's checks (7.7% on
-       release 1.1's layout).
-     - idle power check of release 1.1's run
+     - 8.5% (rev A) and 8.2% (rev B)
+     - idle power check of release 1.3's run
    * - Static IR drop, partitions (limit 1.0%)
      - bank 0.34%, engine 0.40% (rev A) and 0.60% (rev B)
-     - r93 to r95
+     - r109, r105, r106
    * - Static IR drop, top (limit 2.0%), and with the partition it feeds
-     - 1.13% (rev A) and 1.42% (rev B), the top's own drop
-     - r96, r97
+     - 1.13% (rev A) and 1.41% (rev B), the top's own drop
+     - r110, r111
 
 Clocking
 --------
