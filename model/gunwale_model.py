@@ -11,7 +11,8 @@ MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
 
 OP_LOAD, OP_STORE, OP_LINE, OP_ADD, OP_MIN, OP_MAX, OP_MINU, OP_MAXU, OP_SWAP, OP_CAS, OP_FENCE = range(11)
-ATOMIC_OPS = range(OP_ADD, OP_CAS + 1)
+OP_OR, OP_AND = 11, 12
+ATOMIC_OPS = (OP_ADD, OP_MIN, OP_MAX, OP_MINU, OP_MAXU, OP_SWAP, OP_CAS, OP_OR, OP_AND)
 
 REG_OWNER_MAP = 0x00
 REG_THRESHOLDS = 0x04
@@ -44,7 +45,7 @@ HEADER = {
 
 
 def is_reserved(op):
-    return op > OP_FENCE
+    return op > OP_AND
 
 
 def signed(value, bits):
@@ -77,6 +78,10 @@ def execute(old, op, size, half, operand, swap):
         result = b
     elif op == OP_CAS:
         result = s if a == b else a
+    elif op == OP_OR:
+        result = a | b
+    elif op == OP_AND:
+        result = a & b
     else:
         result, response = a, 0
     if size:

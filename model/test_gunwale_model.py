@@ -3,10 +3,10 @@
 import sys
 
 import gunwale_model as model
-from gunwale_model import (MASK64, OP_ADD, OP_CAS, OP_FENCE, OP_LINE, OP_LOAD, OP_MAX, OP_MAXU, OP_MIN, OP_MINU,
-                           OP_STORE, OP_SWAP, REG_BANK_REQUESTS, REG_DROPPED, REG_FLITS_IN, REG_FLITS_OUT,
-                           REG_OWNER_MAP, REG_REMOTE_SENT, REG_REMOTE_SERVED, REG_SNAPSHOT, Tile, header,
-                           header_field, owner_field, place_tile)
+from gunwale_model import (MASK64, OP_ADD, OP_AND, OP_CAS, OP_FENCE, OP_LINE, OP_LOAD, OP_MAX, OP_MAXU, OP_MIN,
+                           OP_MINU, OP_OR, OP_STORE, OP_SWAP, REG_ATOMICS, REG_BANK_REQUESTS, REG_DROPPED,
+                           REG_FLITS_IN, REG_FLITS_OUT, REG_OWNER_MAP, REG_REMOTE_SENT, REG_REMOTE_SERVED,
+                           REG_SNAPSHOT, Tile, header, header_field, owner_field, place_tile)
 from top_cases import Cases
 
 OLD = 0x1111_2222_8000_0005
@@ -27,7 +27,21 @@ KNOWN = [
     (OP_CAS, 1, 0, OLD, 0x77, 0x77, OLD),
     (OP_CAS, 1, 0, OLD + 1, 0x77, OLD, OLD),
     (OP_CAS, 0, 1, 0x1111_2222, 0x99, 0x0000_0099_8000_0005, 0x1111_2222),
+    (OP_OR, 0, 0, 0xFFFF_FFFF_0000_0102, 0, 0x1111_2222_8000_0107, 0x8000_0005),
+    (OP_OR, 0, 1, 0x0000_0000_4000_0001, 0, 0x5111_2223_8000_0005, 0x1111_2222),
+    (OP_OR, 1, 0, 0x0F00_0000_0000_00F0, 0, 0x1F11_2222_8000_00F5, OLD),
+    (OP_OR, 1, 0, 0, 0, OLD, OLD),
+    (OP_OR, 1, 0, MASK64, 0, MASK64, OLD),
+    (OP_OR, 0, 1, 0xFFFF_FFFF, 0, 0xFFFF_FFFF_8000_0005, 0x1111_2222),
+    (OP_AND, 0, 0, 0xFFFF_FFFF_0000_0004, 0, 0x1111_2222_0000_0004, 0x8000_0005),
+    (OP_AND, 0, 1, 0x0000_0000_0101_0F0F, 0, 0x0101_0202_8000_0005, 0x1111_2222),
+    (OP_AND, 0, 0, 0xFFFF_FFFF_0000_0000, 0, 0x1111_2222_0000_0000, 0x8000_0005),
+    (OP_AND, 1, 0, 0xFFFF_0000_0000_FFFF, 0, 0x1111_0000_0000_0005, OLD),
+    (OP_AND, 1, 0, MASK64, 0, OLD, OLD),
+    (OP_AND, 1, 0, 0, 0, 0, OLD),
     (13, 1, 0, 5, 0, OLD, 0),
+    (14, 0, 1, MASK64, 0, OLD, 0),
+    (15, 0, 0, 0, MASK64, OLD, 0),
 ]
 
 
@@ -45,6 +59,96 @@ def test_wrong_prediction_is_caught():
         return model.execute(old, OP_MINU if op == OP_MIN else op, size, half, operand, swap)
 
     assert known_failures(wrong)
+
+
+def test_and_that_keeps_memory_is_caught():
+    # an and that answers right but leaves memory as it was must fail
+    def keeps(old, op, size, half, operand, swap):
+        new, response = model.execute(old, op, size, half, operand, swap)
+        return (old if op == OP_AND else new), response
+
+    assert known_failures(keeps)
+    assert model.execute(0xFF, OP_AND, 1, 0, 0x0F, 0) == (0x0F, 0xFF)
+    assert keeps(0xFF, OP_AND, 1, 0, 0x0F, 0) != (0x0F, 0xFF)
+
+
+def test_or_on_both_halves_is_caught():
+    # a 32-bit or that also changes the other half must fail
+    def both(old, op, size, half, operand, swap):
+        if op == OP_OR and not size:
+            return model.execute(old, op, 1, 0, (operand & 0xFFFF_FFFF) * 0x1_0000_0001, swap)[0], \
+                model.execute(old, op, size, half, operand, swap)[1]
+        return model.execute(old, op, size, half, operand, swap)
+
+    assert known_failures(both)
+
+
+def test_or_and_read_back():
+    # each size and half, local, remote and from the network, then read back
+    tile = Tile()
+    tile.ahb_write(REG_OWNER_MAP, 2 << 8 | 1 << 4 | 6)
+    tile.ahb_write(REG_SNAPSHOT, 1)
+    own = 0o16
+    word = place_tile(0x0208, own, 2)
+    assert tile.core_request(0, OP_STORE, 1, word, 0xFFFF_0000_00FF_00F0) == ([(0, False)], False)
+    assert tile.core_request(0, OP_OR, 0, word, 0xABCD_0000_0F00_000F) == ([(0x00FF_00F0, False)], False)
+    assert tile.core_request(0, OP_LOAD, 1, word) == ([(0xFFFF_0000_0FFF_00FF, False)], False)
+    assert tile.core_request(1, OP_AND, 0, word + 4, 0x1234_5678_0F0F_F0F0) == ([(0xFFFF_0000, False)], False)
+    assert tile.core_request(1, OP_LOAD, 1, word) == ([(0x0F0F_0000_0FFF_00FF, False)], False)
+    assert tile.core_request(0, OP_OR, 0, word + 4, 0x0000_0001) == ([(0x0F0F_0000, False)], False)
+    assert tile.core_request(0, OP_AND, 0, word, 0xFFFF_FFFF_0000_FF00) == ([(0x0FFF_00FF, False)], False)
+    assert tile.core_request(0, OP_LOAD, 1, word) == ([(0x0F0F_0001_0000_0000, False)], False)
+    assert tile.core_request(1, OP_STORE, 1, word, 0xFF) == ([(0, False)], False)
+    assert tile.core_request(1, OP_AND, 1, word, 0x0F) == ([(0xFF, False)], False)
+    assert tile.core_request(1, OP_LOAD, 1, word) == ([(0x0F, False)], False)
+    assert tile.core_request(1, OP_OR, 1, word, 0xF000_0000_0000_0000) == ([(0x0F, False)], False)
+    assert tile.core_request(1, OP_LOAD, 1, word) == ([(0xF000_0000_0000_000F, False)], False)
+
+    # remote: one flit to the owner, the owner's memory changes
+    far = place_tile(0x0110, 0o25, 2)
+    first = model.remote_initial(0o25, 0x22)
+    beats, remote = tile.core_request(0, OP_OR, 0, far + 4, 0x8000_0001, tag=9)
+    assert remote and beats == [(first >> 32, False)]
+    after_or = first | 0x8000_0001 << 32
+    assert tile.core_request(0, OP_LOAD, 1, far) == ([(after_or, False)], True)
+    beats, remote = tile.core_request(1, OP_AND, 1, far, 0x00FF_00FF_00FF_00FF, tag=10)
+    assert remote and beats == [(after_or, False)]
+    assert tile.core_request(1, OP_LOAD, 1, far) == ([(after_or & 0x00FF_00FF_00FF_00FF, False)], True)
+
+    # from another tile, answered by this one
+    head = header(dest_x=6, dest_y=1, src_x=2, src_y=3, port=0, tag=5, op=OP_AND, size=0, offset=0x0208 | 4)
+    reply = tile.network_request([head | 0x0000_0001_FFFF_0000])
+    assert len(reply) == 1 and header_field(reply[0], "error") == 0
+    assert reply[0] & MASK64 == 0xF000_0000
+    head = header(dest_x=6, dest_y=1, src_x=2, src_y=3, port=1, tag=6, op=OP_OR, size=1, offset=0x0208)
+    reply = tile.network_request([head | 0x0000_0000_0000_0100])
+    assert reply[0] & MASK64 == 0xF000_0000_0000_000F
+    assert tile.core_request(0, OP_LOAD, 1, word) == ([(0xF000_0000_0000_010F, False)], False)
+
+    # local or and and count as atomics here, remote ones at their owner
+    tile.ahb_write(REG_SNAPSHOT, 0)
+    assert tile.ahb_read(REG_ATOMICS) == (8, False)
+    assert tile.ahb_read(REG_REMOTE_SENT) == (4, False)
+    assert tile.ahb_read(REG_REMOTE_SERVED) == (2, False)
+
+
+def test_reserved_leave_memory():
+    tile = Tile()
+    tile.ahb_write(REG_OWNER_MAP, 5 << 4 | 3)
+    tile.ahb_write(REG_SNAPSHOT, 1)
+    addr = place_tile(0x0040, 0o53, 0)
+    far = place_tile(0x0040, 0o12, 0)
+    tile.core_request(0, OP_STORE, 1, addr, 0x0123_4567_89AB_CDEF)
+    for op in (13, 14, 15):
+        for size in (0, 1):
+            assert tile.core_request(0, op, size, addr, MASK64) == ([(0, True)], False)
+            assert tile.core_request(1, op, size, far + 4, 0) == ([(0, True)], False)
+            reply = tile.network_request([header(op=op, size=size, offset=0x0044) | MASK64])
+            assert header_field(reply[0], "error") == 1 and reply[0] & MASK64 == 0
+    assert tile.core_request(0, OP_LOAD, 1, addr) == ([(0x0123_4567_89AB_CDEF, False)], False)
+    tile.ahb_write(REG_SNAPSHOT, 0)
+    assert tile.ahb_read(REG_ATOMICS) == (0, False)
+    assert tile.ahb_read(REG_REMOTE_SENT) == (0, False)
 
 
 def test_owner_decode():
@@ -66,7 +170,7 @@ def test_local_requests_and_line_read():
     beats, remote = tile.core_request(1, OP_LINE, 1, base + 0x1F)
     assert not remote
     assert beats == [(1, False), (2, False), (3, False), (4 | 10 << 32, False)]
-    assert tile.core_request(0, 11, 1, base, 0) == ([(0, True)], False)
+    assert tile.core_request(0, 13, 1, base, 0) == ([(0, True)], False)
     assert tile.core_request(0, OP_FENCE, 0, 0) == ([(0, False)], False)
 
 

@@ -9,15 +9,18 @@ which the block serves them does not change any response.
 import random
 import sys
 
-from gunwale_model import (MASK32, MASK64, OP_ADD, OP_CAS, OP_FENCE, OP_LINE, OP_LOAD, OP_MAX, OP_MAXU, OP_MIN,
-                           OP_MINU, OP_STORE, OP_SWAP, REG_DROPPED, REG_FENCE_STATUS, REG_IRQ_ENABLE, REG_IRQ_STATUS,
-                           REG_OWNER_MAP, REG_SNAPSHOT, REG_THRESHOLDS, COUNTER_OFFSETS, Tile, execute, header,
-                           header_field, owner_field, place_tile)
+from gunwale_model import (MASK32, MASK64, OP_ADD, OP_AND, OP_CAS, OP_FENCE, OP_LINE, OP_LOAD, OP_MAX, OP_MAXU,
+                           OP_MIN, OP_MINU, OP_OR, OP_STORE, OP_SWAP, REG_DROPPED, REG_FENCE_STATUS, REG_IRQ_ENABLE,
+                           REG_IRQ_STATUS, REG_OWNER_MAP, REG_SNAPSHOT, REG_THRESHOLDS, COUNTER_OFFSETS, Tile, execute,
+                           header, header_field, owner_field, place_tile)
 
 KIND_CORE, KIND_NETWORK, KIND_WRITE, KIND_READ, KIND_BARRIER, KIND_ALU = 1, 2, 3, 4, 5, 6
 STALE_TAG = 248
 EDGES32 = [0, 1, 2, 0x7FFFFFFF, 0x80000000, 0xFFFFFFFF, 0xFFFFFFFE, 0x12345678]
 EDGES64 = [0, 1, 0x7FFFFFFFFFFFFFFF, 0x8000000000000000, MASK64, MASK64 - 1, 0x00000000FFFFFFFF, 0xFFFFFFFF00000000]
+RESERVED = (13, 14, 15)
+# (size, half) of each access width
+ACCESSES = ((1, 0), (0, 0), (0, 1))
 
 
 def put(record, low, width, value):
@@ -61,8 +64,9 @@ class Cases:
         addr = place_tile(word << 3 | low, self.tile.own_tile, self.tile.field_pos, self.filler())
         self.core(port, op, size, addr, data, swap)
 
-    def remote(self, port, op, size, tile, word, data=0, swap=0):
-        addr = place_tile(word << 3 | self.random.getrandbits(3), tile, self.tile.field_pos, self.filler())
+    def remote(self, port, op, size, tile, word, data=0, swap=0, low_bits=None):
+        low = self.random.getrandbits(3) if low_bits is None else low_bits
+        addr = place_tile(word << 3 | low, tile, self.tile.field_pos, self.filler())
         assert not self.tile.is_local(addr)
         self.core(port, op, size, addr, data, swap)
 
@@ -107,7 +111,7 @@ class Cases:
     # ------------------------------------------------------------------
 
     def alu_vectors(self):
-        for op in range(OP_LOAD, OP_CAS + 1):
+        for op in list(range(OP_LOAD, OP_CAS + 1)) + [OP_OR, OP_AND]:
             for size in (0, 1):
                 edges = EDGES64 if size else EDGES32
                 for half in (0, 1):
@@ -156,9 +160,42 @@ class Cases:
             self.local(port, OP_LINE, 1, line << 2 | self.random.getrandbits(2))
             self.local(port, OP_ADD, 0, line << 2 | 1, 5, low_bits=4)
             self.local(port, OP_LINE, 0, line << 2)
-        for op in range(11, 16):
-            self.local(port, op, self.random.getrandbits(1), self.random.choice(words), self.random.getrandbits(64))
+        self.bitwise_sequence(port, words)
+        for op in RESERVED:
+            for size in (0, 1):
+                word = self.random.choice(words)
+                self.local(port, op, size, word, self.random.getrandbits(64))
+                self.local(port, OP_LOAD, 1, word, low_bits=0)
         self.core(port, OP_FENCE, 0, self.filler())
+
+    def bitwise_sequence(self, port, words):
+        """Fetch-and-or and fetch-and-and at each size and half, each read back as a whole word."""
+        olds = [0xFF, 0, MASK64, 0x8000000000000001, 0x00000000FFFFFFFF, 0xFFFFFFFF00000000, 0x5A5A5A5AA5A5A5A5]
+        for op in (OP_OR, OP_AND):
+            for size, half in ACCESSES:
+                edges = EDGES64 if size else EDGES32
+                for k, operand in enumerate(edges + [0x0F]):
+                    word = self.random.choice(words)
+                    old = olds[k % len(olds)] if k < len(olds) else self.random.getrandbits(64)
+                    if not size:
+                        # the other half non-zero, so a write to it shows
+                        old |= (self.random.getrandbits(32) | 1) << (0 if half else 32)
+                        operand |= self.random.getrandbits(32) << 32
+                    self.local(port, OP_STORE, 1, word, old, low_bits=0)
+                    self.local(port, op, size, word, operand, low_bits=half << 2 | self.random.getrandbits(2))
+                    self.local(port, OP_LOAD, 1, word, low_bits=0)
+        # a 64-bit and of 0xFF with 0x0F leaves 0x0F
+        word = self.random.choice(words)
+        self.local(port, OP_STORE, 1, word, 0xFF, low_bits=0)
+        self.local(port, OP_AND, 1, word, 0x0F, low_bits=0)
+        self.local(port, OP_LOAD, 1, word, low_bits=0)
+        # back to back on one word, with the other atomics
+        word = self.random.choice(words)
+        self.local(port, OP_STORE, 1, word, self.random.getrandbits(64), low_bits=0)
+        for op in (OP_OR, OP_ADD, OP_AND, OP_SWAP, OP_OR, OP_MAXU, OP_AND, OP_MIN, OP_OR, OP_AND):
+            for size, half in ACCESSES:
+                self.local(port, op, size, word, self.random.getrandbits(64), low_bits=half << 2)
+        self.local(port, OP_LOAD, 1, word, low_bits=0)
 
     def remote_sequence(self, port, tile):
         words = [self.random.randrange(0, 2048) for _ in range(6)]
@@ -176,13 +213,21 @@ class Cases:
                 self.remote(port, OP_LOAD, 1, tile, word)
         for word in words[:3]:
             self.remote(port, OP_LINE, 1, tile, word)
-        self.remote(port, 12, 1, tile, words[0], 0)
+        for op in (OP_OR, OP_AND):
+            for size, half in ACCESSES:
+                word = self.random.choice(words)
+                data = self.random.choice(EDGES64) if size else self.random.getrandbits(64)
+                self.remote(port, op, size, tile, word, data, low_bits=half << 2)
+                self.remote(port, OP_LOAD, 1, tile, word)
+        for op in RESERVED:
+            self.remote(port, op, self.random.getrandbits(1), tile, words[0], self.random.getrandbits(64))
+        self.remote(port, OP_LOAD, 1, tile, words[0])
         self.core(port, OP_FENCE, 0, self.filler())
 
     def network_sequence(self, sources, words, lines):
         for i, word in enumerate(words):
             self.network(sources[i % 2], i % 2, OP_STORE, 1, word << 3, self.random.getrandbits(64))
-        for op in (OP_LOAD, OP_ADD, OP_MIN, OP_MAX, OP_MINU, OP_MAXU, OP_SWAP):
+        for op in (OP_LOAD, OP_ADD, OP_MIN, OP_MAX, OP_MINU, OP_MAXU, OP_SWAP, OP_OR, OP_AND):
             for size in (0, 1):
                 word = self.random.choice(words)
                 half = self.random.getrandbits(1)
@@ -199,6 +244,13 @@ class Cases:
                 self.network(sources[0], 0, OP_CAS, size, word << 3, compare, self.random.getrandbits(64 if size else 32))
         for line in lines:
             self.network(sources[1], 1, OP_LINE, self.random.getrandbits(1), line << 5)
+        for op in (OP_OR, OP_AND):
+            for size, half in ACCESSES:
+                word = self.random.choice(words)
+                payload = self.random.choice(EDGES64) if size else self.random.getrandbits(64)
+                source = self.random.choice(sources)
+                self.network(source, self.random.getrandbits(1), op, size, word << 3 | half << 2, payload)
+                self.network(source, self.random.getrandbits(1), OP_LOAD, 1, word << 3)
 
     def owner_map_cases(self):
         known = [w for w in sorted(self.tile.memory)][:8]
@@ -278,8 +330,11 @@ class Cases:
         # requests with a reserved operation from the network
         self.write(REG_OWNER_MAP, 4 << 8 | 2 << 4 | 5)
         self.barrier()
-        for op in range(11, 16):
-            self.network(9, op & 1, op, 1, self.words_of(net_lines)[op - 11] << 3, self.random.getrandbits(64))
+        for op in RESERVED:
+            for size in (0, 1):
+                word = self.words_of(net_lines)[op - 13]
+                self.network(9, op & 1, op, size, word << 3 | size << 2, self.random.getrandbits(64))
+                self.network(54, size, OP_LOAD, 1, word << 3)
         self.barrier()
         self.emit(0, [])
         return self.records

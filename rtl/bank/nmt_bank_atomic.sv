@@ -39,6 +39,9 @@ module nmt_bank_atomic (
   logic [1:0]  take_operand;
   logic [1:0]  take_swap;
   logic [1:0]  take_old;
+  logic [1:0]  take_or;
+  logic [1:0]  take_and;
+  logic [63:0] selected;
 
   assign old_low = old_value[31:0];
   assign old_high = old_value[63:32];
@@ -73,10 +76,23 @@ module nmt_bank_atomic (
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      new_value[lane*32 +: 32] = ({32{take_sum[lane]}} & sum_halves[lane*32 +: 32])
-                               | ({32{take_operand[lane]}} & operand[lane*32 +: 32])
-                               | ({32{take_swap[lane]}} & swap_value[lane*32 +: 32])
-                               | ({32{take_old[lane]}} & old_value[lane*32 +: 32]);
+      selected[lane*32 +: 32] = ({32{take_sum[lane]}} & sum_halves[lane*32 +: 32])
+                              | ({32{take_operand[lane]}} & operand[lane*32 +: 32])
+                              | ({32{take_swap[lane]}} & swap_value[lane*32 +: 32])
+                              | ({32{take_old[lane]}} & old_value[lane*32 +: 32]);
+    end
+  end
+
+  // Or and and start from the old value, which the select keeps for them, and then set the
+  // operand's ones or clear its zeros. Acting on the select's output leaves the select and the
+  // loop ahead of it as they were.
+  assign take_or = {2{~minmax & max}};
+  assign take_and = {2{~minmax & signed_compare}};
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      new_value[lane*32 +: 32] = (selected[lane*32 +: 32] | ({32{take_or[lane]}} & operand[lane*32 +: 32]))
+                               & ({32{~take_and[lane]}} | operand[lane*32 +: 32]);
     end
   end
 

@@ -71,8 +71,8 @@ module nmt_bank_issue
 
   // decode, line and reads come decoded from the queue
   assign is_store = (head_op == OP_STORE);
-  assign is_atomic = (head_op >= OP_ADD) & (head_op <= OP_CAS);
-  assign is_error = (head_op >= OP_FENCE);
+  assign is_atomic = ((head_op >= OP_ADD) & (head_op <= OP_CAS)) | (head_op == OP_OR) | (head_op == OP_AND);
+  assign is_error = (head_op == OP_FENCE) | (head_op > OP_AND);
   assign writes_word = is_store | is_atomic;
 
   always_comb begin
@@ -128,9 +128,10 @@ module nmt_bank_issue
     read_error <= is_error;
     read_zero_data <= is_store | is_error;
     read_add <= (head_op == OP_ADD);
+    // or and and take the spare codes of the compare controls: max alone for or, signed alone for and
     read_minmax <= (head_op >= OP_MIN) & (head_op <= OP_MAXU);
-    read_max <= (head_op == OP_MAX) | (head_op == OP_MAXU);
-    read_signed <= (head_op == OP_MIN) | (head_op == OP_MAX);
+    read_max <= (head_op == OP_MAX) | (head_op == OP_MAXU) | (head_op == OP_OR);
+    read_signed <= (head_op == OP_MIN) | (head_op == OP_MAX) | (head_op == OP_AND);
     read_replace <= is_store | (head_op == OP_SWAP);
     read_cas <= (head_op == OP_CAS);
     read_mask <= head_mask;

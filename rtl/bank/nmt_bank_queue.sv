@@ -69,7 +69,8 @@ module nmt_bank_queue
   // here to keep the decode off the issue path.
   assign input_valid_next = req_valid & req_ready;
   assign input_line = (req_op == OP_LINE);
-  assign input_reads = (req_op == OP_LOAD) | ((req_op >= OP_ADD) & (req_op <= OP_CAS));
+  assign input_reads = (req_op == OP_LOAD) | ((req_op >= OP_ADD) & (req_op <= OP_CAS)) | (req_op == OP_OR)
+                       | (req_op == OP_AND);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -12,6 +12,8 @@ package nmt_pkg;
   localparam logic [3:0] OP_SWAP  = 4'd8;
   localparam logic [3:0] OP_CAS   = 4'd9;
   localparam logic [3:0] OP_FENCE = 4'd10;
+  localparam logic [3:0] OP_OR    = 4'd11;
+  localparam logic [3:0] OP_AND   = 4'd12;
 
   // access size
   localparam logic SIZE_32 = 1'b0;

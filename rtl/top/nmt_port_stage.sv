@@ -106,7 +106,7 @@ module nmt_port_stage
   assign field = 6'({6'b0, in_addr[ADDR_W-1:14]} >> field_pos);
   assign local_hit = (field == {own_y, own_x});
   assign is_fence = (in_op == OP_FENCE);
-  assign is_reserved = (in_op > OP_FENCE);
+  assign is_reserved = (in_op > OP_AND);
   assign is_cas = (in_op == OP_CAS);
   assign to_engine = is_fence | (!is_reserved & !local_hit);
 

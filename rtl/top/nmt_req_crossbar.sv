@@ -137,7 +137,7 @@ module nmt_req_crossbar
     assign bank_ctx[b] = ctx;
     assign bank_grant[b] = load;
     assign bank_delivered[b] = valid & bank_ready[b];
-    assign bank_atomic[b] = valid & bank_ready[b] & (op >= OP_ADD) & (op <= OP_CAS);
+    assign bank_atomic[b] = valid & bank_ready[b] & (((op >= OP_ADD) & (op <= OP_CAS)) | (op == OP_OR) | (op == OP_AND));
   end
 
   // remote requests and fences to the engine

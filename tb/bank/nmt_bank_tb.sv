@@ -11,6 +11,10 @@ module nmt_bank_tb;
   localparam int ERROR_LIMIT   = 20;
   localparam int STALL_LIMIT   = 400;
 
+  // fetch-and-or and fetch-and-and, as the interface specification numbers them
+  localparam logic [3:0] OP_FETCH_OR  = 4'd11;
+  localparam logic [3:0] OP_FETCH_AND = 4'd12;
+
   typedef struct {
     logic [3:0]   op;
     logic         size;
@@ -164,6 +168,7 @@ module nmt_bank_tb;
   int          stream_last_id;
   longint      stream_first_take;
   longint      stream_last_take;
+  int          stream_ops [16];
 
   event        step_done;
   bit          clock_started;
@@ -226,12 +231,16 @@ module nmt_bank_tb;
     return int'(r.index[9:1]);
   endfunction
 
+  function automatic bit is_atomic_op(logic [3:0] op);
+    return (op >= OP_ADD && op <= OP_CAS) || op == OP_FETCH_OR || op == OP_FETCH_AND;
+  endfunction
+
   function automatic bit writes_memory(logic [3:0] op);
-    return op == OP_STORE || (op >= OP_ADD && op <= OP_CAS);
+    return op == OP_STORE || is_atomic_op(op);
   endfunction
 
   function automatic bit is_error_op(logic [3:0] op);
-    return op >= OP_FENCE;
+    return op == OP_FENCE || op > OP_FETCH_AND;
   endfunction
 
   function automatic int beats_of(request_t r);
@@ -257,6 +266,8 @@ module nmt_bank_tb;
       OP_SWAP:  return "swap";
       OP_CAS:   return "cas";
       OP_FENCE: return "fence";
+      OP_FETCH_OR:  return "or";
+      OP_FETCH_AND: return "and";
       default:  return $sformatf("reserved%0d", op);
     endcase
   endfunction
@@ -295,6 +306,8 @@ module nmt_bank_tb;
       OP_MAXU:  v = (a < b) ? b : a;
       OP_SWAP:  v = b;
       OP_CAS:   v = (a == b) ? swap_value : a;
+      OP_FETCH_OR:  v = a | b;
+      OP_FETCH_AND: v = a & b;
       default:  v = a;
     endcase
     if (r.size == SIZE_64)
@@ -433,6 +446,8 @@ module nmt_bank_tb;
       shadow[word_of(r)] = new_word;
     end
     outstanding.push_back(r);
+    if (r.id >= stream_first_id && r.id <= stream_last_id)
+      stream_ops[r.op]++;
     driving = 1'b0;
     accepted_count++;
     if (window_active)
@@ -508,8 +523,8 @@ module nmt_bank_tb;
     if (!single_beat && r < line_weight)
       return OP_LINE;
     if (!single_beat && r < line_weight + error_weight)
-      return pick(6) == 0 ? OP_FENCE : 4'(11 + pick(5));
-    case (pick(12))
+      return pick(4) == 0 ? OP_FENCE : 4'(13 + pick(3));
+    case (pick(14))
       0, 1, 2: return OP_LOAD;
       3, 4:    return OP_STORE;
       5:       return OP_ADD;
@@ -517,8 +532,17 @@ module nmt_bank_tb;
       7:       return OP_SWAP;
       8, 9:    return OP_CAS;
       10:      return OP_ADD;
-      default: return 4'(OP_MIN + pick(4));
+      11:      return 4'(OP_MIN + pick(4));
+      12:      return OP_FETCH_OR;
+      default: return OP_FETCH_AND;
     endcase
+  endfunction
+
+  // one atomic of any kind, each as likely
+  function automatic logic [3:0] atomic_op();
+    logic [3:0] kinds [9];
+    kinds = '{OP_ADD, OP_MIN, OP_MAX, OP_MINU, OP_MAXU, OP_SWAP, OP_CAS, OP_FETCH_OR, OP_FETCH_AND};
+    return kinds[pick(9)];
   endfunction
 
   function automatic request_t generate_request();
@@ -531,6 +555,7 @@ module nmt_bank_tb;
         case (hot_mix)
           0: op = OP_ADD;
           1: op = chance(15) ? OP_LOAD : OP_ADD;
+          3: op = atomic_op();
           default: op = chance(10) ? OP_LINE : random_op(1'b1);
         endcase
         r = access(op, hot_mix == 0 ? SIZE_64 : logic'(chance(50)), hot_word, chance(50));
@@ -863,7 +888,7 @@ module nmt_bank_tb;
     fill_memory();
 
     // isolated requests
-    ops = '{OP_LOAD, OP_STORE, OP_LINE, OP_ADD, OP_MIN, OP_MAXU, OP_SWAP, OP_CAS, OP_FENCE, 4'd13};
+    ops = '{OP_LOAD, OP_STORE, OP_LINE, OP_ADD, OP_MIN, OP_MAXU, OP_SWAP, OP_CAS, OP_FETCH_OR, OP_FETCH_AND, OP_FENCE, 4'd13};
     latency_max = 0;
     latency_min = 1000;
     isolated_count = 0;
@@ -1139,19 +1164,25 @@ module nmt_bank_tb;
     stream_last_id = next_id + count - 1;
     stream_first_take = -1;
     stream_last_take = -1;
+    for (int i = 0; i < 16; i++)
+      stream_ops[i] = 0;
     stalls_at_start = stall_edges;
     gen_remaining = count;
     wait_idle(20 * count);
     if (ready_mode == READY_ALWAYS) begin
-      if (mix < 2 && stall_edges != stalls_at_start)
+      if (mix != 2 && stall_edges != stalls_at_start)
         fail($sformatf("hot word stream %0d: %0d cycles with a request waiting", mix, stall_edges - stalls_at_start));
-      if (mix < 2 && stream_last_take - stream_first_take != count - 1)
+      if (mix != 2 && stream_last_take - stream_first_take != count - 1)
         fail($sformatf("hot word stream %0d: %0d responses over %0d cycles", mix, count,
                        stream_last_take - stream_first_take + 1));
       rate = int'((100 * count) / (stream_last_take - stream_first_take + 1));
       $display("hot word stream %0d: %0d requests, %0d waiting cycles, responses over %0d cycles (%0d%%)", mix,
                count, stall_edges - stalls_at_start, stream_last_take - stream_first_take + 1, rate);
     end
+    if (mix == 3)
+      for (int i = 0; i < 16; i++)
+        if (is_atomic_op(4'(i)) != (stream_ops[i] != 0))
+          fail($sformatf("bench: hot word stream of atomics has %0d requests of op %0d", stream_ops[i], i));
     stream_first_id = -1;
     stream_last_id = -2;
   endtask
@@ -1165,9 +1196,11 @@ module nmt_bank_tb;
       hot_stream(0, 200);
       hot_stream(1, 200);
       hot_stream(2, 200);
+      hot_stream(3, 300);
     end
     set_ready(READY_RANDOM, 60);
     hot_stream(2, 300);
+    hot_stream(3, 300);
   endtask
 
   // run: busy follows the contents, held responses included
@@ -1384,6 +1417,7 @@ module nmt_bank_tb;
   // run: every operation and size against chosen values
   task automatic test_ops();
     logic [63:0] values[$];
+    logic [3:0]  kinds[$];
     logic [3:0]  op;
     int          word;
     fill_memory();
@@ -1392,8 +1426,9 @@ module nmt_bank_tb;
                64'h0000_0000_ffff_ffff, 64'hffff_ffff_0000_0000, 64'h0000_0000_7fff_ffff,
                64'h8000_0000_8000_0000, 64'h0000_0001_0000_0002};
     word = 0;
-    for (int o = 0; o < 7; o++) begin
-      op = 4'(OP_ADD + o);
+    kinds = '{OP_ADD, OP_MIN, OP_MAX, OP_MINU, OP_MAXU, OP_SWAP, OP_CAS, OP_FETCH_OR, OP_FETCH_AND};
+    foreach (kinds[o]) begin
+      op = kinds[o];
       for (int mode = 0; mode < 3; mode++) begin
         foreach (values[a]) begin
           foreach (values[b]) begin
@@ -1417,6 +1452,20 @@ module nmt_bank_tb;
     end
     wait_idle(10000);
 
+    // a 64-bit and of 0xff with 0x0f must leave 0x0f, and a 32-bit one only its half
+    word = pick(WORDS);
+    push(make_request(OP_STORE, SIZE_64, word, 1'b0, 64'hff, 64'h0), 0);
+    push(make_request(OP_FETCH_AND, SIZE_64, word, 1'b0, 64'h0f, 64'h0), 0);
+    push(make_request(OP_LOAD, SIZE_64, word, 1'b0, 64'h0, 64'h0), 0);
+    for (int lane = 0; lane < 2; lane++) begin
+      push(make_request(OP_STORE, SIZE_64, word, 1'b0, 64'h0000_00ff_0000_00ff, 64'h0), 0);
+      push(make_request(OP_FETCH_AND, SIZE_32, word, 1'(lane), 64'h0f, 64'h0), 0);
+      push(make_request(OP_LOAD, SIZE_64, word, 1'b0, 64'h0, 64'h0), 0);
+      push(make_request(OP_FETCH_OR, SIZE_32, word, 1'(lane), 64'hf000_0000, 64'h0), 0);
+      push(make_request(OP_LOAD, SIZE_64, word, 1'b0, 64'h0, 64'h0), 0);
+    end
+    wait_idle(100);
+
     // compare-and-swap that hits, either size and half
     for (int i = 0; i < 64; i++) begin
       word = pick(WORDS);
@@ -1426,7 +1475,10 @@ module nmt_bank_tb;
     end
 
     // fence and reserved operations change nothing
-    for (int code = 10; code < 16; code++) begin
+    kinds = '{OP_FENCE, 4'd13, 4'd14, 4'd15};
+    foreach (kinds[o]) begin
+      int code;
+      code = kinds[o];
       for (int size = 0; size < 2; size++) begin
         word = pick(WORDS);
         push(make_request(4'(code), logic'(size), word, chance(50), 64'h0, 64'h0), 0);

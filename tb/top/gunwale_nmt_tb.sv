@@ -232,6 +232,9 @@ module gunwale_nmt_tb;
   longint window_idle [2];
   longint window_stall [2];
   longint window_starved [2];
+  int     window_ops [16];
+  int     window_cas_hits;
+  bit     small_operands;
 
   // latency samples
   int latency_note;
@@ -267,6 +270,19 @@ module gunwale_nmt_tb;
   // operands that make minimum and maximum interesting
   function automatic logic [63:0] operand64();
     int pick;
+    // few values, so that or, and and swap bring a hot word back to values that a compare can hit
+    if (small_operands) begin
+      pick = $urandom_range(0, 6);
+      case (pick)
+        0: return 64'd0;
+        1: return '1;
+        2: return 64'h0000_0000_FFFF_FFFF;
+        3: return 64'hFFFF_FFFF_0000_0000;
+        4: return 64'd1;
+        5: return 64'h8000_0000_0000_0000;
+        default: return random64();
+      endcase
+    end
     pick = $urandom_range(0, 7);
     case (pick)
       0: return {60'd0, 4'($urandom)};
@@ -585,7 +601,7 @@ module gunwale_nmt_tb;
     else if ((pick -= choice.w_store) < choice.w_line)
       request.op = OP_LINE;
     else if ((pick -= choice.w_line) < choice.w_atomic)
-      request.op = 4'($urandom_range(OP_ADD, OP_SWAP));
+      request.op = random_atomic();
     else if ((pick -= choice.w_atomic) < choice.w_cas32) begin
       request.op = OP_CAS;
       request.size = 1'b0;
@@ -595,7 +611,7 @@ module gunwale_nmt_tb;
     end else if ((pick -= choice.w_cas64) < choice.w_fence)
       request.op = OP_FENCE;
     else
-      request.op = 4'($urandom_range(11, 15));
+      request.op = 4'($urandom_range(13, 15));
     if (percent(choice.gap_pct))
       request.gap = $urandom_range(1, 3);
 
@@ -614,7 +630,7 @@ module gunwale_nmt_tb;
     end else begin
       word = pick_local_word(choice);
       request.addr = place_tile(offset_of(word, request.op, request.size), own_tile(), field_pos, {$urandom, 8'($urandom)});
-      if (request.op == OP_CAS && percent(60)) begin
+      if (request.op == OP_CAS && !small_operands && percent(60)) begin
         if (request.size)
           request.data = guess_value(word);
         else
@@ -701,7 +717,7 @@ module gunwale_nmt_tb;
     else if ((pick -= choice.w_store) < choice.w_line)
       op = OP_LINE;
     else if ((pick -= choice.w_line) < choice.w_atomic)
-      op = 4'($urandom_range(OP_ADD, OP_SWAP));
+      op = random_atomic();
     else if ((pick -= choice.w_atomic) < choice.w_cas32) begin
       op = OP_CAS;
       size = 1'b0;
@@ -709,7 +725,7 @@ module gunwale_nmt_tb;
       op = OP_CAS;
       size = 1'b1;
     end else
-      op = 4'($urandom_range(11, 15));
+      op = 4'($urandom_range(13, 15));
     word = pick_local_word(choice);
     offset = offset_of(word, op, size);
     payload = operand64();
@@ -782,8 +798,10 @@ module gunwale_nmt_tb;
     record.rdata = '0;
     record.rerror = 0;
     accepted_count[port]++;
-    if (window_on)
+    if (window_on) begin
       window_requests[port]++;
+      window_ops[request.op]++;
+    end
 
     if (request.op == OP_FENCE) begin
       record.fence = 1;
@@ -876,6 +894,8 @@ module gunwale_nmt_tb;
         fail($sformatf("core%0d tag %0d op %0d%s: data %h, expected %h", port, tag, record.req.op,
                        record.remote ? " remote" : "", rsp_data[port], expect_word));
     end
+    if (window_on && record.req.op == OP_CAS && !record.req.size && !record.remote && rsp_data[port] == {32'd0, record.req.data[31:0]})
+      window_cas_hits++;
     if (record.req.has_expect) begin
       if (rsp_data[port] !== record.req.expect_data[64*record.beats +: 64] || rsp_error[port] !== record.req.expect_error)
         fail($sformatf("core%0d tag %0d op %0d: data %h error %0d, reference model gives %h error %0d", port, tag,
@@ -1104,8 +1124,10 @@ module gunwale_nmt_tb;
     record = nets[key];
     nets[key].injected = 1;
     nets[key].accept = cycle;
-    if (window_on)
+    if (window_on) begin
       window_requests[2]++;
+      window_ops[record.op]++;
+    end
     if (is_reserved(record.op))
       return;
     live_count[record.offset[6:5]]++;
@@ -2156,6 +2178,9 @@ module gunwale_nmt_tb;
       window_stall[i] = 0;
       window_starved[i] = 0;
     end
+    for (int i = 0; i < 16; i++)
+      window_ops[i] = 0;
+    window_cas_hits = 0;
     @(posedge clk_core);
     window_on = 1;
   endtask
@@ -2199,6 +2224,7 @@ module gunwale_nmt_tb;
     own_y = 0;
     field_pos = 0;
     window_on = 0;
+    small_operands = 0;
     keep_completed = 0;
     latency_note = 0;
     first_network_key = -1;

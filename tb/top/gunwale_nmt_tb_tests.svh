@@ -159,6 +159,7 @@
       fail($sformatf("updates to one word reach %0d%% of one per cycle", lowest));
     drain(3000);
     hot_words.delete();
+    hot_atomics();
 
     // remote traffic both ways, core0 also busy with its local bank
     stream = '{w_load: 50, w_store: 20, w_line: 0, w_atomic: 30, w_cas32: 0, w_cas64: 0, w_fence: 0, w_reserved: 0,
@@ -252,6 +253,83 @@
     wait_core(500);
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     check_links_idle();
+  endtask
+
+  // each source updating one word of its own bank with atomics only, or and and among them
+  task automatic hot_atomics();
+    profile_t    stream;
+    int          rate [3];
+    int          lowest;
+    int          shared;
+    logic [3:0]  kinds [$];
+    hot_words.push_back(pool_bank[0][5]);
+    hot_words.push_back(pool_bank[1][6]);
+    hot_words.push_back(pool_bank[2][7]);
+    small_operands = 1;
+    stream = '{w_load: 0, w_store: 0, w_line: 0, w_atomic: 80, w_cas32: 20, w_cas64: 0, w_fence: 0, w_reserved: 0,
+               remote_pct: 0, bank_mask: 1, hot_pct: 100, size64_pct: 50, gap_pct: 0};
+    profile[0] = stream;
+    stream.bank_mask = 2;
+    profile[1] = stream;
+    // compare-and-swap is two flits, which a stream of one flit per cycle leaves out
+    stream.bank_mask = 4;
+    stream.w_cas32 = 0;
+    net_profile = stream;
+    generate_on[0] = 1;
+    generate_on[1] = 1;
+    net_generate_on = 1;
+    wait_core(100);
+    open_window();
+    wait_core(500);
+    close_window();
+    for (int s = 0; s < 3; s++)
+      rate[s] = rate_pct(window_requests[s], window_cycles);
+    lowest = rate[0] < rate[1] ? rate[0] : rate[1];
+    lowest = rate[2] < lowest ? rate[2] : lowest;
+    $display("hot atomics rate, a word per source: core0 %0d%%, core1 %0d%%, network %0d%%", rate[0], rate[1], rate[2]);
+    $display("hot atomics mix: add %0d, min %0d, max %0d, minu %0d, maxu %0d, swap %0d, cas %0d (%0d hit), or %0d, and %0d",
+             window_ops[OP_ADD], window_ops[OP_MIN], window_ops[OP_MAX], window_ops[OP_MINU], window_ops[OP_MAXU],
+             window_ops[OP_SWAP], window_ops[OP_CAS], window_cas_hits, window_ops[OP_FETCH_OR], window_ops[OP_FETCH_AND]);
+    if (lowest < 100)
+      fail($sformatf("atomics to one word reach %0d%% of one per cycle", lowest));
+    kinds = '{OP_ADD, OP_MIN, OP_MAX, OP_MINU, OP_MAXU, OP_SWAP, OP_CAS, OP_FETCH_OR, OP_FETCH_AND};
+    foreach (kinds[i])
+      if (window_ops[kinds[i]] == 0)
+        fail($sformatf("bench: no atomic of op %0d in the hot word window", kinds[i]));
+    if (window_cas_hits == 0)
+      fail("bench: no compare-and-swap hit the hot word");
+    for (int i = 0; i < 16; i++)
+      if (window_ops[i] != 0 && !is_atomic(4'(i)))
+        fail($sformatf("bench: %0d requests of op %0d in the hot atomics window", window_ops[i], i));
+    drain(3000);
+
+    // all three sources on one word, which its bank must update in every cycle
+    hot_words.delete();
+    hot_words.push_back(pool_bank[3][5]);
+    profile[0].bank_mask = 8;
+    profile[1].bank_mask = 8;
+    net_profile.bank_mask = 8;
+    generate_on[0] = 1;
+    generate_on[1] = 1;
+    net_generate_on = 1;
+    wait_core(100);
+    open_window();
+    wait_core(300);
+    close_window();
+    shared = rate_pct(window_requests[0] + window_requests[1] + window_requests[2], window_cycles);
+    $display("hot atomics rate, one word for all sources: %0d%% (core0 %0d, core1 %0d, network %0d requests), or %0d, and %0d",
+             shared, window_requests[0], window_requests[1], window_requests[2], window_ops[OP_FETCH_OR],
+             window_ops[OP_FETCH_AND]);
+    if (shared < 100)
+      fail($sformatf("atomics from three sources to one word reach %0d%% of one per cycle", shared));
+    if (window_requests[0] == 0 || window_requests[1] == 0 || window_requests[2] == 0 || window_ops[OP_FETCH_OR] == 0 ||
+        window_ops[OP_FETCH_AND] == 0)
+      fail("bench: a source, or and or and, missing at the shared hot word");
+    lowest = shared < lowest ? shared : lowest;
+    $display("FIGURE hot_atomics_rate_pct %0d", lowest);
+    drain(3000);
+    small_operands = 0;
+    hot_words.delete();
   endtask
 
   // random mixed traffic with same-word collisions
@@ -371,10 +449,17 @@
     logic [63:0]         new_value;
     logic [63:0]         response;
     int                  count;
+    string               path;
+    int                  bitwise;
     max_cycles = 30000;
     for (int i = 0; i < 4096; i++)
       records[i] = '0;
-    $readmemh("tests/cases/top_directed.hex", records);
+    // the file of the release unless a run names another
+    path = "tests/cases/top_directed.hex";
+    void'($value$plusargs("cases=%s", path));
+    $display("cases from %s", path);
+    $readmemh(path, records);
+    bitwise = 0;
     setup_defaults();
     power_on();
     count = 0;
@@ -393,6 +478,8 @@
           request.expect_error = record[325];
           request.expect_remote = record[321];
           request.expect_data = record[255:0];
+          if (request.op == OP_FETCH_OR || request.op == OP_FETCH_AND)
+            bitwise++;
           queue_request(int'(record[507]), request);
         end
         KIND_NETWORK: begin
@@ -427,7 +514,7 @@
     end
     drain(4000);
     check_links_idle();
-    $display("%0d cases from the reference model", count);
+    $display("%0d cases from the reference model, %0d of them core requests for or and and", count, bitwise);
     if (count < 100)
       fail("case file missing or short");
   endtask

@@ -2,6 +2,10 @@ package nmt_tb_pkg;
 
   import nmt_pkg::*;
 
+  // fetch-and-or and fetch-and-and, as the interface specification numbers them
+  localparam logic [3:0] OP_FETCH_OR  = 4'd11;
+  localparam logic [3:0] OP_FETCH_AND = 4'd12;
+
   // scoreboard sources of one word
   localparam int SOURCE_CORE0   = 0;
   localparam int SOURCE_CORE1   = 1;
@@ -162,11 +166,22 @@ package nmt_tb_pkg;
   } ahb_result_t;
 
   function automatic bit is_reserved(input logic [3:0] op);
-    return op > OP_FENCE;
+    return op > OP_FETCH_AND;
   endfunction
 
   function automatic bit is_atomic(input logic [3:0] op);
-    return op >= OP_ADD && op <= OP_CAS;
+    return (op >= OP_ADD && op <= OP_CAS) || op == OP_FETCH_OR || op == OP_FETCH_AND;
+  endfunction
+
+  // one of the single-flit atomics, or and and among them
+  function automatic logic [3:0] random_atomic();
+    int pick;
+    pick = $urandom_range(0, 7);
+    if (pick == 6)
+      return OP_FETCH_OR;
+    if (pick == 7)
+      return OP_FETCH_AND;
+    return 4'(OP_ADD + pick);
   endfunction
 
   // one operation on one 64-bit word
@@ -201,6 +216,8 @@ package nmt_tb_pkg;
       OP_MAXU: r = less_unsigned ? b : a;
       OP_SWAP: r = b;
       OP_CAS:  r = (a == b) ? s : a;
+      OP_FETCH_OR:  r = a | b;
+      OP_FETCH_AND: r = a & b;
       default: response = 64'd0;
     endcase
 
