@@ -86,36 +86,6 @@ equiv-%: $(FLOW_BUILD)/%/synth/netlist.v
 	  status=$$?; tail -5 run.log; \
 	  if [ $$status -ne 0 ]; then echo "equiv-$*: exit $$status, not proved equivalent"; exit 1; fi
 
-# Equivalence of a layout netlist with a synthesized netlist of the same level, as sign-off proves
-# a functional ECO: scan enable held low, scan outputs off both sides, macros and partitions
-# compared at their pins through their Liberty views. Only exit 0 passes, and the folder gets the
-# file pass then.
-# $1 level, $2 synthesized netlist, $3 layout netlist, $4 folder of the check, $5 Liberty of blocks,
-# $6 threads
-equiv_netlists = rm -rf $4 && mkdir -p $4/in && \
-	python3 tools/netlist_without_ports.py $2 $4/in/synthesis.v scan_out && \
-	python3 tools/netlist_without_ports.py $3 $4/in/layout.v scan_out && \
-	( echo "input_paths:"; \
-	  echo "  - ['in/synthesis.v']"; \
-	  echo "  - ['in/layout.v']"; \
-	  echo "verilog_design1_top: '$1'"; \
-	  echo "verilog_design2_top: '$1'"; \
-	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS) $(call synth_macro_libs,$1) $5,'$(abspath $(lib))'))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "clock: [$(equiv_clocks_$1)]"; \
-	  echo "constants: {scan_en: 0}"; \
-	  $(if $(equiv_extra_$1),echo "$(equiv_extra_$1)";) \
-	  echo "ignored_cells: ['TAPCELL*']"; \
-	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
-	  echo "threads: $6"; \
-	  echo "report_json: report.json"; \
-	  echo "log_file: eqcheck.log" ) > $4/job.yaml && \
-	cd $$(realpath $4) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
-	  status=$$?; grep "Verdict" run.log; \
-	  if [ $$status -ne 0 ]; then echo "$3: exit $$status, not proved equivalent to $2"; exit 1; fi; \
-	  touch pass
-
 # settings of the place-and-route program that later repairs follow, set after the floorplan
 PNR_SETTINGS_TCL ?= $(CURDIR)/tools/pnr_settings.tcl
 
