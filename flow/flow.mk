@@ -223,36 +223,13 @@ layout-step-gunwale_nmt-base layout-step-gunwale_nmt-revb: layout-step-%:
 	$(MAKE) --no-print-directory eco-$* > $(STEP_LOGS)/layout-$*.log 2>&1 || (tail -20 $(STEP_LOGS)/layout-$*.log; exit 1)
 	@$(call step_clock,layout $* end)
 
-# ECO 1 on the routed layouts: the bank's once its release layout is done, the patched top's
-# synthesis once the bank's ECO views are, and each top's once its own release layout is
-ECO_STEPS := nmt_bank-eco1 gunwale_nmt-eco1-base gunwale_nmt-eco1-revb
-
-.PHONY: $(foreach step,$(ECO_STEPS),layout-step-$(step)) layout-step-synth-eco1_gunwale_nmt
-layout-step-nmt_bank-eco1: layout-step-nmt_bank-base
-layout-step-synth-eco1_gunwale_nmt: layout-step-nmt_bank-eco1 layout-step-nmt_msg_engine-base
-layout-step-gunwale_nmt-eco1-base: layout-step-gunwale_nmt-base layout-step-synth-eco1_gunwale_nmt
-layout-step-gunwale_nmt-eco1-revb: layout-step-gunwale_nmt-revb layout-step-synth-eco1_gunwale_nmt
-
-layout-step-synth-eco1_gunwale_nmt:
-	@$(call step_clock,synthesis eco1_gunwale_nmt start)
-	$(MAKE) --no-print-directory eco1-synth-gunwale_nmt NUM_CORES=$(FLOW_CORES) > $(STEP_LOGS)/synth-eco1_gunwale_nmt.log 2>&1 \
-	  || (tail -20 $(STEP_LOGS)/synth-eco1_gunwale_nmt.log; exit 1)
-	@$(call step_clock,synthesis eco1_gunwale_nmt end)
-
-$(foreach step,$(ECO_STEPS),layout-step-$(step)): layout-step-%:
-	@mkdir -p $(STEP_LOGS); $(call step_clock,layout $* start)
-	$(MAKE) --no-print-directory $(subst -eco1,,eco1-$*) NUM_CORES=$(FLOW_CORES) > $(STEP_LOGS)/layout-$*.log 2>&1 \
-	  || (tail -20 $(STEP_LOGS)/layout-$*.log; exit 1)
-	@$(call step_clock,layout $* end)
-
 # The whole sign-off run of every level and revision, each in a folder of its own, as the tops'
 # configuration finds the partitions' reports. A partition's run starts once its layout is done, a
 # top's once its layout and every partition's run are: the two tops' runs together took 14 GB at
 # most, beside three partition runs they might not fit. A run's verdict is kept and the others go on; the target fails at the end if any failed.
 SIGNOFF_FLAGS ?=
-# eight layouts and runs: six at once lets the ECO's layouts go on beside the partitions' runs
 SIGNOFF_JOBS ?= 6
-SIGNOFF_STEPS := $(LAYOUT_STEPS) $(ECO_STEPS)
+SIGNOFF_STEPS := $(LAYOUT_STEPS) $(foreach eco,$(ECOS),$(ECO_STEPS_$(eco)))
 # an ECO's runs read its own configuration, signoff/ECO_LEVEL.toml
 signoff_step_config = signoff/$(addsuffix _,$(filter $(ECOS),$(subst -, ,$1)))$(firstword $(subst -, ,$1)).toml
 signoff_step_run = signoff run $(call signoff_step_config,$1) \
@@ -270,17 +247,9 @@ $(foreach step,$(SIGNOFF_STEPS),signoff-step-$(step)): signoff-step-%: layout-st
 signoff-step-gunwale_nmt-base: signoff-step-nmt_bank-base signoff-step-nmt_msg_engine-base | signoff-step-nmt_msg_engine-revb
 signoff-step-gunwale_nmt-revb: signoff-step-nmt_bank-base signoff-step-nmt_msg_engine-revb | signoff-step-nmt_msg_engine-base
 
-# The ECO's top reads the bank's ECO report and its engine's release report. The four top runs
-# (about 7 GB each) go side by side once the partitions' runs are done, since each takes about two
-# hours, most of it in DRC on one core.
-signoff-step-gunwale_nmt-eco1-base: signoff-step-nmt_bank-eco1 signoff-step-nmt_msg_engine-base \
-	| signoff-step-nmt_bank-base signoff-step-nmt_msg_engine-revb
-signoff-step-gunwale_nmt-eco1-revb: signoff-step-nmt_bank-eco1 signoff-step-nmt_msg_engine-revb \
-	| signoff-step-nmt_bank-base signoff-step-nmt_msg_engine-base
-
 signoff-steps: $(foreach step,$(SIGNOFF_STEPS),signoff-step-$(step))
 
-# make layout, the ECO layouts, every whole sign-off run, then the project's own checks on the routed
+# make layout, any open ECO's layouts, every whole sign-off run, then the project's own checks on the routed
 # layouts; every verdict and each step's time is printed, and the target fails unless all pass
 .PHONY: signoff
 signoff:

@@ -1,16 +1,16 @@
 # hand-off to chip integration, from the routed databases of every level and revision
 #   make handoff                      GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF (SS, TT, FF), SDC by mode and pin orders of every level, each set checked
 #   make check-revb_pins              rev B top's pins and banks against rev A's, from their DEF, LEF abstracts and GDS
-#   make check-revb_pins-eco1         the same on the tops of ECO 1
+#   make check-revb_pins-ECO          the same on the tops of an open ECO
 #   make check-revb_pins-case         the pin comparison on a rev B with moved, swapped and lost pins, which must fail
 #   make check-handoff_views-case     the view check on a broken view set, which must fail
 HANDOFF_OUT ?= build/handoff
 # the routed layouts, with {level} and {rev} filled in; a copy of them elsewhere can stand in
 HANDOFF_RESULTS ?= $(FLOW_BUILD)/{level}/results/asap7/{level}/{rev}
 HANDOFF_LEVEL_REVS := nmt_bank-base nmt_msg_engine-base nmt_msg_engine-revb gunwale_nmt-base gunwale_nmt-revb
-# The levels that the ECO changed are handed off from its layouts, as LEVEL-REV-ECO, and the others
-# from the release's; HANDOFF_ECO= hands off the release alone.
-HANDOFF_ECO ?= eco1
+# The levels that an ECO changed are handed off from its layouts, as LEVEL-REV-ECO, and the others
+# from the release's; HANDOFF_ECO names the ECO, and is empty while none is open.
+HANDOFF_ECO ?=
 HANDOFF_SETS := $(foreach item,$(HANDOFF_LEVEL_REVS),$(or $(call eco_items,$(HANDOFF_ECO),$(item)),$(item)))
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift

@@ -56,15 +56,3 @@ run-pictures:
 	    convert $$out/5_1_grt_congestion_small.png -dither None -colors 256 PNG8:runs/pictures/$${level}_$${rev}_congestion.png || exit 1; \
 	  fi; \
 	done
-
-# ECO 1's routed layouts, drawn the same way from their own results with the added cells marked;
-# the ECO has no global route of its own, so no congestion map
-ECO1_PICTURES := nmt_bank-base gunwale_nmt-base gunwale_nmt-revb
-.PHONY: eco1-pictures
-eco1-pictures:
-	@for item in $(ECO1_PICTURES); do \
-	  level=$${item%-*}; rev=$${item#*-}; out=$(ECO1_BUILD)/$$level/$$rev/reports; \
-	  $(MAKE) --no-print-directory gds-picture-$$item PICTURE_RESULTS=$(ECO1_BUILD)/$$level/$$rev PICTURE_OUT=$$out \
-	    PICTURE_TITLE="$$level $$rev eco 1" PICTURE_MARK=$(ECO1_BUILD)/$$level/$$rev/eco1_added_cells.txt || exit 1; \
-	  convert $$out/6_final_gds_small.png -dither None -colors 256 PNG8:runs/pictures/$${level}_$${rev}_eco1_gds.png || exit 1; \
-	done
