@@ -41,14 +41,10 @@ are in the release notes.
 Views
 -----
 
-``make handoff`` builds the hand-off views from the routed layouts, one folder
-for each of five layouts under ``build/handoff/``. The bank and both tops are
-handed off from ECO 1 (``nmt_bank-eco1``, one layout for both revisions,
-``gunwale_nmt-eco1-base`` and ``gunwale_nmt-eco1-revb``), and the engine, which
-ECO 1 leaves unchanged, from the release's layouts after their ECO rounds
-(``nmt_msg_engine-base`` and ``nmt_msg_engine-revb``). ``make handoff
-HANDOFF_ECO=`` builds the release's views of every level instead, in folders
-``LEVEL-REV``. In each folder the files are named after the level (``LEVEL``
+``make handoff`` builds the hand-off views from the routed layouts after their
+ECO rounds, one folder ``LEVEL-REV`` for each of five layouts under
+``build/handoff/`` (the bank has one layout, ``nmt_bank-base``, for both
+revisions). In each folder the files are named after the level (``LEVEL``
 below).
 
 .. list-table::

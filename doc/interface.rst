@@ -179,10 +179,6 @@ Operations
      -
      - One beat of 0 with ``rsp_error`` high. Memory is unchanged.
 
-Ops 11 and 12 come with ECO 1 (release 1.3). Release 1.2 and earlier treat them
-as reserved and answer them with one beat of 0 with ``rsp_error`` high, memory
-unchanged.
-
 Addresses are naturally aligned. The low two address bits are ignored for a
 32-bit access, the low three for a 64-bit access and the low five for a line
 read. A 32-bit access uses the half of the 64-bit word that ``req_addr[2]``
@@ -490,7 +486,7 @@ learns of the core reset through a two-stage synchronizer.
      - RO
      - core
      - 0
-     - Atomic requests delivered to the banks (ops 3 to 9, and 11 and 12 from ECO 1)
+     - Atomic requests delivered to the banks (ops 3 to 9, 11 and 12)
    * - 0x44
      - ``DROPPED``
      - RO

@@ -912,48 +912,25 @@ runs are described in Bank testbench and Top-level verification, and the
 faults found in the design review, each with the test or run that covers it,
 are in Design review.
 
-ECO 1: atomic OR and AND
-------------------------
+Atomic OR and AND
+-----------------
 
 Graph kernels keep frontier and visited sets as bitmaps and set or clear one
-bit per vertex, which without these operations takes a compare-and-swap loop
-that fails and retries on a hot word. ECO 1 adds fetch-and-OR (op 11) and
-fetch-and-AND (op 12) at 32 and 64 bits to the frozen design of release 1.2 as
-a functional ECO on its routed layouts. The operations are stated in the
-interface specification. They are served like add: one flit on the request
+bit per vertex. Fetch-and-OR (op 11) and fetch-and-AND (op 12), at 32 and 64
+bits, do this in one request where a compare-and-swap loop would fail and
+retry on a hot word. They are served like add: one flit on the request
 network, the owner's bank, the pending-write buffer for a hot word, and a count
-in ``ATOMICS``.
+in ``ATOMICS``. The port stage's reserved range starts at 13.
 
-The RTL, model and bench changes are one patch (``eco/eco1.patch``), which make
-applies to a copy of the tree under ``build/eco1/src``, so the tree itself still
-builds release 1.2. The changes land in two levels. In ``nmt_bank`` the issue
-stage decodes the two ops as atomics and no longer as errors, the request
-queue counts them as reads of memory, and the controls registered into the
-execute stage encode them with the spare codes of the compare controls
-(``read_max`` alone for OR, ``read_signed`` alone for AND, ``read_minmax`` low),
-so no register is added. The atomic unit keeps its select, which holds the old
-value for both, and a stage after it sets the operand's ones or clears its
-zeros. In ``gunwale_nmt`` the port stage's reserved range starts at 13, so the
-two ops go to the engine when remote, and the request crossbar counts them as
-atomics. ``nmt_msg_engine`` is unchanged, since it carries the 4-bit op in the
-header and decodes only compare-and-swap, fence and line read.
+In ``nmt_bank`` the issue stage decodes both as atomics, the request queue
+counts them as reads of memory, and the controls registered into the execute
+stage encode them with the spare codes of the compare controls (``read_max``
+alone for OR, ``read_signed`` alone for AND, ``read_minmax`` low), so they need
+no register of their own. The atomic unit's select keeps the old value for
+both, and a stage after it sets the operand's ones or clears its zeros, inside
+the one-cycle forwarding loop. ``nmt_msg_engine``
+carries the 4-bit op in the header and decodes only compare-and-swap, fence and
+line read, so it does not see them.
 
-The routed layouts of release 1.2 (the bank, and the top in both revisions)
-are edited at the changed gates only. In the bank each ``result_data`` D pin
-gets one AO21, whose early terms come from the operand and control registers,
-so the forwarding loop gains one gate and no copied logic. The top's two
-terms are found by their function in the routed netlist. Every start cell
-keeps its place and size, the new cells are legalized around them and
-repaired on their own nets, and only the nets whose pins changed are routed
-again. The bank's new views go into both tops before their own edit, with an
-abstract equal to the release's. The edit and its figures are in the run record
-of ECO 1.
-
-Each changed level has a sign-off configuration of its own
-(``signoff/eco1_nmt_bank.toml``, ``signoff/eco1_gunwale_nmt.toml``) with the
-same locked limits, a ``[frozen]`` table against the start layout (ports, pins,
-pin order, outline, clock tree, placement of every start cell) and its own
-goals: at most 1,000 cells added in the bank and 200 in each top, the nets
-routed again recorded, and the hot word of mixed atomics at one request per
-cycle. Equivalence proves the ECO netlist against the synthesis of the patched
-copy.
+The two operations first came as ECO 1 on the routed layouts of release 1.2
+(release 1.3, commit f9c8002), and are part of the RTL from release 2.0.

@@ -57,9 +57,20 @@ Every layout gets the same set, named after its level (``LEVEL``).
 The views are not kept in the repository. They are built again from a release's
 commit with ``make handoff``, after ``make layout`` or ``make signoff``; in each
 release's clean run every set was written and passed its check (Status at
-1.2, 1.1 and 1.0, below). From ECO 1 on, ``make handoff``
-gives the ECO's views of the bank and both tops and ``HANDOFF_ECO=`` gives
-release 1.2's (integration notes).
+1.2, 1.1 and 1.0, below). At release 1.3's commit, ``make handoff`` gives
+ECO 1's views of the bank and both tops and release 1.2's of the engine.
+
+Release 2.0
+-----------
+
+Release 2.0 is the next stepping, laid out again from RTL at every level. It
+is in progress and not signed off. ECO 1's patch is folded into the RTL, model
+and benches, so fetch-and-OR and fetch-and-AND are the design's own, and the
+directed cases file that the patched model writes is
+``tests/cases/top_directed.hex`` again. ECO 1's patch, layout scripts, design
+descriptions and sign-off configurations have left the tree, and release 1.3
+is built again from its own commit. The bank's request queue store, its head
+register and the response FIFO's store get local clock gates.
 
 Release 1.3
 -----------

@@ -18,6 +18,13 @@ of the north edge, all of it from the engine's height.
 
 ## Status
 
+The tree is release 2.0 in progress and is **not signed off**: ECO 1's atomic
+OR and AND are now part of the RTL, model and benches, and the bank's request
+queue and response FIFO get local clock gates to cut the workload's power.
+Release 1.3 below is built again from its own commit, `f9c8002`, with `make
+signoff` and `make handoff` there, since this tree no longer holds ECO 1's
+patch, layout scripts or configurations.
+
 Release 1.3, commit `f9c8002` (layouts and figures from the same commit), is
 release 1.2 with ECO 1, fetch-and-OR and fetch-and-AND, edited into the routed
 bank and both tops. Its clean `make signoff SIGNOFF_FLAGS=--release` gave
@@ -35,12 +42,11 @@ Release 1.2 is commit `893e0c6`, release 1.1 commit `c516775` (figures from
 `signoff/pending` and `tb/pending` are empty. The register files have
 typical-only views, so the figures that rest on them are estimates.
 
-RTL freeze is declared at commit `54cb57a`, and the RTL and benches of the
-frozen design are held by the lock. ECO 1 changes them only through
-`eco/eco1.patch`, which make applies to a copy, so the tree still builds
-release 1.2's layouts, and the ECO is a gate-level edit of those layouts (run
-record "ECO 1"): 223 cells added in the bank and 39 and 42 in the tops, none
-removed, resized or moved.
+RTL freeze of release 1.x was declared at commit `54cb57a`. In release 1.3,
+ECO 1 changed the frozen RTL and benches only through a patch that make
+applied to a copy, and the ECO was a gate-level edit of release 1.2's layouts
+(run record "ECO 1"): 223 cells added in the bank and 39 and 42 in the tops,
+none removed, resized or moved.
 
 What stays open, though no target is missed: the bank's forwarding loop keeps
 +6.3 ps of setup slack after ECO 1, and hold slack is 7.8 to 9.6 ps at every
