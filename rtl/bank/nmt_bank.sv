@@ -106,13 +106,17 @@ module nmt_bank
   logic               forward_occupied;
   logic               response_occupied;
 
-  logic               sram_test_enable;
+  logic               test_enable;
+
+  // local clock gates and srams run freely in scan and test
+  assign test_enable = scan_en | test_mode;
 
   nmt_bank_queue #(
     .DEPTH (BANK_QUEUE_DEPTH)
   ) u_queue (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
+    .test_enable   (test_enable),
     .req_valid     (req_valid),
     .req_ready     (req_ready),
     .req_op        (req_op),
@@ -177,13 +181,12 @@ module nmt_bank
   );
 
   // scratchpad, one sram per word of the line
-  assign sram_test_enable = scan_en | test_mode;
   assign result_bit_mask = {{32{result_mask[1]}}, {32{result_mask[0]}}};
 
   for (genvar word = 0; word < 4; word++) begin : g_sram
     nmt_sram_128x64 u_sram (
       .clk          (clk_core),
-      .test_enable  (sram_test_enable),
+      .test_enable  (test_enable),
       .read_enable  (sram_read_enable[word]),
       .read_addr    (sram_read_row),
       .read_data    (sram_read_data[word]),
@@ -262,6 +265,7 @@ module nmt_bank
   ) u_response (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
+    .test_enable   (test_enable),
     .push          (push),
     .push_line     (push_line),
     .push_first    (push_first),

@@ -5,6 +5,7 @@ module nmt_bank_queue
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
 
   input  logic               req_valid,
   output logic               req_ready,
@@ -45,6 +46,7 @@ module nmt_bank_queue
   logic [ENTRY_W-1:0]   input_entry;
 
   logic [ENTRY_W-1:0]   entries [STORE_DEPTH];
+  logic [STORE_DEPTH-1:0] entry_clk;
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
   logic [COUNT_W-1:0]   count;
@@ -59,6 +61,7 @@ module nmt_bank_queue
   logic                 held_valid_next;
   logic [ENTRY_W-1:0]   held_entry;
   logic                 held_free;
+  logic                 held_clk;
   logic                 input_direct;
   logic                 input_to_held;
   logic [COUNT_W-1:0]   occupancy_next;
@@ -121,19 +124,37 @@ module nmt_bank_queue
 
   assign store_head = read_table[read_pointer];
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      held_entry <= store_head;
-    end else if (input_to_held) begin
-      held_entry <= input_entry;
-    end
+  // Every local gate is opened by reset, so the gated registers see the same
+  // edges in reset as the ungated ones; their contents are unused until written.
+  nmt_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (pop | input_to_held | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_entry <= pop ? store_head : input_entry;
   end
 
-  // store
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= input_entry;
+  // store, one gate per entry, opened in the cycle that writes it
+  // The push term follows the issue stage's take, so this path ends at the
+  // gate's enable.
+  for (genvar slot = 0; slot < STORE_DEPTH; slot++) begin : g_store
+    logic [ENTRY_W-1:0] entry;
+
+    nmt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((push & (write_pointer == POINTER_W'(slot))) | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk[slot])
+    );
+
+    always_ff @(posedge entry_clk[slot]) begin
+      entry <= input_entry;
     end
+
+    assign entries[slot] = entry;
   end
 
   assign count_next = count + COUNT_W'(push) - COUNT_W'(pop);

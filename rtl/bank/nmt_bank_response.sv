@@ -5,6 +5,7 @@ module nmt_bank_response
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
 
   input  logic              push,
   input  logic              push_line,
@@ -85,17 +86,33 @@ module nmt_bank_response
   assign {rsp_data, rsp_ctx, rsp_last, rsp_error, rsp_op, rsp_size, rsp_src} = head_entry;
   assign rsp_valid = head_valid;
 
-  // store
+  // store, one gate per entry, opened by either beat's write
   // Every pushed beat is written whether or not the head takes it at once,
   // so the writes do not wait on rsp_ready. A beat that goes straight to the
-  // head is skipped by moving the read pointer past it.
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= first_entry;
+  // head is skipped by moving the read pointer past it. The head itself
+  // stays on the free clock because its load follows rsp_ready late in the
+  // cycle.
+  for (genvar slot = 0; slot < STORE_DEPTH; slot++) begin : g_store
+    logic               first_here;
+    logic               second_here;
+    logic               entry_clk;
+    logic [ENTRY_W-1:0] entry;
+
+    assign first_here = push & (write_pointer == POINTER_W'(slot));
+    assign second_here = push_line & (write_pointer + 1'b1 == POINTER_W'(slot));
+
+    nmt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (first_here | second_here | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= first_here ? first_entry : second_entry;
     end
-    if (push_line) begin
-      entries[write_pointer + 1'b1] <= second_entry;
-    end
+
+    assign entries[slot] = entry;
   end
 
   assign count_next = count + COUNT_W'(push) + COUNT_W'(push_line) - COUNT_W'(head_load);
