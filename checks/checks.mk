@@ -183,6 +183,11 @@ check_top_targets = $(foreach rev,$(CHECK_REVS),check-$1-$(call check_top_name,$
 check-reset_four_state-layout: $(call check_top_targets,reset_four_state-layout)
 $(foreach eco,$(ECOS),$(eval check-reset_four_state-layout-$(eco): $(call check_top_targets,reset_four_state-layout,$(eco))))
 
+# the top bench's own four-state runs on the RTL: reset alone, reset in mid-traffic and the directed cases
+.PHONY: check-reset_four_state-bench
+check-reset_four_state-bench: tests/cases/top_directed.hex
+	@$(call four_state_runs,$(CHECKS_BUILD)/four_state/release,$(TB_TOP_RTL) $(TB_TOP_FILES))
+
 # the patched top bench's own four-state runs, whose directed run reads the ECO's cases file
 define four_state_eco_rules
 .PHONY: check-reset_four_state-bench-$1
@@ -453,6 +458,7 @@ CHECK_CASES := check-scan_flush-case check-reset_four_state-case check-vt_mix-ca
 	check-channels-case check-ir_share-case check-idle_power-case check-flat_timing-case check-revb_pins-case \
 	check-handoff_views-case
 CHECK_TARGETS := check-scan_flush check-reset_four_state check-reset_four_state-synth check-reset_four_state-layout \
+	check-reset_four_state-bench \
 	check-vt_mix check-utilization check-channels check-ir_share \
 	check-flat_timing check-revb_pins check-idle_power check-report_stage
 CHECK_ECO_TARGETS := $(foreach eco,$(ECOS),$(addsuffix -$(eco),$(CHECK_TARGETS)) check-reset_four_state-bench-$(eco))

@@ -89,3 +89,39 @@ if {[info exists ::env(CLOCK_ROOT)]} {
   }
   utl::report "Partition clock gates at the spine centre: [llength $root_gates]"
 }
+
+# Each register group's gate goes to the centre of the registers it clocks, so that its
+# branch of the tree starts from the middle of its sinks. Left where the placer put it,
+# near its enable's logic, a gate sat at one end of its group.
+if {[info exists ::env(GROUP_GATES_AT_CENTRE)] && $::env(GROUP_GATES_AT_CENTRE)} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach load [$net getITerms] {
+      set sink [$load getInst]
+      if {$sink eq $inst || ![$load isInputSignal] || [[$sink getMaster] isBlock]} {
+        continue
+      }
+      lassign [$sink getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+    if {$sinks < 2} {
+      continue
+    }
+    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    incr moved
+  }
+  detailed_placement
+  utl::report "Register group clock gates at their groups' centres: $moved"
+}

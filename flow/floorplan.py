@@ -162,6 +162,9 @@ class Tile:
         """Tile width at which the stacked heights give the planned aspect."""
         tile = plan["tile"]
         bank_core = self.figures["nmt_bank"]["core_area_um2"]
+        routed = plan["nmt_bank"].get("routed_area_um2", {}).get("base")
+        if routed is not None:
+            bank_core = routed / plan["nmt_bank"]["utilization"]
 
         def aspect(width):
             bank_width = (width - 3 * tile["channel_um"]) / 4 - 2 * self.margin

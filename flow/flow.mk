@@ -125,6 +125,18 @@ report-$1-$2-$3:
 	$(call report_stage,$1,$2,$3)
 endef
 
+# clock-gating checks of every local gate and the forwarding loop, on the routed layout
+LOOP_REGISTERS_nmt_bank := u_execute.result_data*
+define gates_rules
+.PHONY: gates-$1-$2
+gates-$1-$2:
+	$(call orfs,$1,$2) run RUN_SCRIPT=$(CURDIR)/flow/report_gates.tcl RUN_LOG_NAME_STEM=report_gates \
+	  REPORT_OUT=$(CURDIR)/$(FLOW_BUILD)/$1/reports-$2/gates LOOP_REGISTERS="$(LOOP_REGISTERS_$1)"
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gates_rules,$(level),base)))
+$(foreach level,nmt_msg_engine gunwale_nmt,$(eval $(call gates_rules,$(level),revb)))
+
 $(foreach level,$(LEVELS),$(foreach stage,$(REPORT_STAGES),$(eval $(call report_rules,$(level),base,$(stage)))))
 $(foreach level,nmt_msg_engine gunwale_nmt,$(foreach stage,$(REPORT_STAGES),$(eval $(call report_rules,$(level),revb,$(stage)))))
 

@@ -19,3 +19,6 @@ export IO_PLACER_V = M5
 # placement
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = clk_core 0 16
+
+# clock tree: the request queue's and response fifo's gates at their groups' centres
+export GROUP_GATES_AT_CENTRE = 1
