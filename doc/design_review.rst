@@ -575,3 +575,68 @@ written. Each finding has its test or run.
      - Release 1.2 (the rev B engine's SRAM row inside its core) comes first,
        and its routed layouts are the ECO's start.
      - Release 1.2 run record
+
+Review of release 2.0
+---------------------
+
+Release 2.0 (ECO 1 in the RTL and local clock gates in the bank, Release 2.0
+in the plan) was reviewed against the requirements, the bank's released RTL
+and the locked limits before its RTL was written. Push and pop in one cycle, a
+full store, a push into an empty store, the bypass to the head, line reads
+writing two response beats, and the root gate around the local gates were
+worked through and hold. Each finding has its test or run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - The response FIFO's head register loads on ``head_load``, which follows
+       ``rsp_ready`` (input delay 560 ps), and the bank's worst path outside
+       the loop already ran from ``rsp_ready`` to ``u_response.count`` at
+       +22.5 ps. A gate there adds about 20 ps of enable setup over a flop's
+       and loses 70 to 90 ps because its clock arrives ahead of the 152 flops
+       that it drives, about -10 to -50 ps in all, and the head is the
+       response port register, held to the port-register skew. It would save
+       about 0.2 mW.
+     - high
+     - The response head register stays on the free clock with its
+       multiplexer. 28 gates clock 4,496 flops.
+     - ``make gates-nmt_bank-base``: setup at SS and FF and hold at SS and FF
+       of every gate's enable, and the bank's worst paths, in the bank's run
+       record
+   * - P2
+     - In a functional core reset ``scan_en`` and ``test_mode`` are 0, and the
+       new enables fall to 0 after the first reset edge, so 4,496 flops would
+       get no edge for the rest of the reset, against the rule that the
+       internal core reset opens every local gate.
+     - low
+     - Every new enable is ORed with the internal core reset's assertion.
+     - ``make check-reset_four_state``, ``-synth`` and ``-layout`` (four-state
+       reset on the RTL, the synthesized netlists and the layouts), and
+       ``make check-reset_four_state-bench``, the top bench's reset runs
+   * - P3
+     - Release 1.3's tile power counts each engine with its own run on the
+       frozen bench (5,180 cycles, no hot atomics). Release 2.0's locked bench
+       adds the hot-atomics window with a network source at one flit per
+       cycle, so the engine's part of the 10% comparison is not like for
+       like.
+     - low
+     - Release 1.3's engine layouts are measured again on the locked bench,
+       and the target is at most 78.6 mW and at most 90% of release 1.3's
+       figure with every level on the locked workload, whichever is lower.
+     - Power-only sign-off runs of release 1.3's layouts on the locked bench,
+       and release 2.0's whole runs
+   * - P4
+     - ECO 1's patch set the model's default output to a cases file that
+       leaves the tree, so running the model directly would not renew the
+       cases file that the bench reads.
+     - low
+     - The model's default output is ``tests/cases/top_directed.hex`` again,
+       and the committed file equals what it writes.
+     - The cases file's make rule, and a byte comparison in the run record of
+       release 2.0's baseline
