@@ -199,7 +199,7 @@ endef
 
 $(foreach eco,$(ECOS),$(eval $(call four_state_eco_rules,$(eco))))
 
-# the planned root gate that reset could not open
+# the planned root gate that reset could not open, and a bank's head register gate without the reset term
 check-reset_four_state-case:
 	@mkdir -p $(CHECKS_BUILD)/cases; log=$(CHECKS_BUILD)/cases/reset_four_state.log; \
 	if $(call check_reset_run,$(filter-out rtl/top/nmt_bank_clock.sv,$(CHECK_RESET_RTL)) \
@@ -209,7 +209,17 @@ check-reset_four_state-case:
 	  grep -q "bank $$bank had 0 clock edges during reset" $$log || \
 	    { cat $$log; echo "the four-state reset bench missed bank $$bank's lost clock"; exit 1; }; \
 	done; \
-	echo "the four-state reset bench failed a root gate that stays shut in reset, as it must"
+	echo "the four-state reset bench failed a root gate that stays shut in reset, as it must"; \
+	log=$(CHECKS_BUILD)/cases/reset_four_state_gate.log; \
+	if $(call check_reset_run,$(filter-out rtl/bank/nmt_bank_queue.sv,$(CHECK_RESET_RTL)) \
+	    tests/cases/checks_reset_four_state/nmt_bank_queue.sv,case_gate) > $$log 2>&1; then \
+	  cat $$log; echo "the four-state reset bench passed a queue head gate that reset leaves shut"; exit 1; fi; \
+	for bank in 0 1 2 3; do \
+	  grep -q "gate .*u_bank$$bank.u_queue.u_held_gate.*: 0 edges during reset" $$log || \
+	    { cat $$log; echo "the four-state reset bench missed bank $$bank's shut head gate"; exit 1; }; \
+	done; \
+	grep -q "4 of 169 register clock gates were shut during reset" $$log || { cat $$log; exit 1; }; \
+	echo "the four-state reset bench failed a queue head gate that reset leaves shut, as it must"
 
 # threshold voltage mix of each level's own cells
 define vt_mix_rules

@@ -124,6 +124,11 @@ module reset_four_state_tb;
 
   always @(posedge clk_core) if (in_reset) core_reset_cycles++;
 
+  // every register gate of the design counts its own edges during reset (see reset_gate_edges)
+  event gates_report;
+  int gates_seen = 0;
+  int gates_shut = 0;
+
   function automatic void expect_known(string name, logic value, string phase);
     if ($isunknown(value)) begin
       errors++;
@@ -217,6 +222,14 @@ module reset_four_state_tb;
         $error("bank %0d had %0d clock edges during reset, at least %0d needed", bank, bank_edges[bank], MIN_RESET_EDGES);
       end
     end
+    -> gates_report;
+    #1ns;
+    $display("register clock gates: %0d, each with at least %0d edges during reset: %0d", gates_seen, MIN_RESET_EDGES,
+             gates_seen - gates_shut);
+    if (gates_seen == 0 || gates_shut != 0) begin
+      errors++;
+      $error("%0d of %0d register clock gates were shut during reset", gates_shut, gates_seen);
+    end
     $display("outputs checked for %0d core and %0d fabric cycles after reset: %0d faults",
              AFTER_CORE_CYCLES, AFTER_FABRIC_CYCLES, errors);
     if (errors == 0)
@@ -227,3 +240,41 @@ module reset_four_state_tb;
   end
 
 endmodule
+
+// Bound into the clock gate cell's model, which every gate size and every wrapper uses. The
+// SRAM ports' gates open only on an access, so they are left out by their instance path.
+module reset_gate_edges (
+  input wire GCLK
+);
+
+  int edges = 0;
+  logic last = 1'b0;
+  string path;
+
+  always @(GCLK) begin
+    if (reset_four_state_tb.in_reset && last === 1'b0 && GCLK === 1'b1)
+      edges++;
+    last = GCLK;
+  end
+
+  always @(reset_four_state_tb.gates_report) begin
+    path = $sformatf("%m");
+    if (!path_has(path, "u_sram")) begin
+      reset_four_state_tb.gates_seen++;
+      if (edges < reset_four_state_tb.MIN_RESET_EDGES) begin
+        reset_four_state_tb.gates_shut++;
+        $display("gate %s: %0d edges during reset", path, edges);
+      end
+    end
+  end
+
+  function automatic bit path_has(string text, string part);
+    for (int index = 0; index + part.len() <= text.len(); index++)
+      if (text.substr(index, index + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+endmodule
+
+bind ICGx2_ASAP7_75t_L reset_gate_edges u_reset_edges (.GCLK(GCLK));
