@@ -616,8 +616,10 @@ worked through and hold. Each finding has its test or run.
        internal core reset opens every local gate.
      - low
      - Every new enable is ORed with the internal core reset's assertion.
-     - ``make check-reset_four_state``, ``-synth`` and ``-layout`` (four-state
-       reset on the RTL, the synthesized netlists and the layouts), and
+     - ``make check-reset_four_state``, ``-synth`` and ``-layout``: four-state
+       reset on the RTL, the synthesized netlists and the layouts, which
+       counts every register clock gate's edges during reset and fails a head
+       gate without the reset term (``check-reset_four_state-case``); and
        ``make check-reset_four_state-bench``, the top bench's reset runs
    * - P3
      - Release 1.3's tile power counts each engine with its own run on the
