@@ -5,7 +5,8 @@ The top bench's workload run is simulated on the netlists once whole, for the
 window figures it prints, and once for each window with the design's pins
 dumped. Each dump is read by a power session on the same netlists and
 parasitics. Macro power (the SRAMs) is reported apart and left out of the
-ratio. Given activity files stand in for the simulation.
+ratio. Given activity files stand in for the simulation. Each session also
+writes the power of every leaf cell beside its report, for power_breakdown.py.
 """
 
 import argparse
@@ -116,6 +117,8 @@ def power(args, work, role, activity):
                                                                    "Pad", "Total")}
     except (OSError, ValueError, KeyError) as error:
         raise SystemExit(f"idle_power: cannot read the {role} power report {out}.json ({error})")
+    if not Path(f"{out}.tsv").is_file():
+        raise SystemExit(f"idle_power: the {role} power session wrote no cell table {out}.tsv")
     counts = {}
     for line in Path(f"{out}.annotation").read_text().splitlines():
         match = re.match(r"^\s*(\w+)\s+(\d+)\s*$", line)

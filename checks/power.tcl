@@ -33,3 +33,69 @@ if {[string match *.saif $::env(POWER_ACTIVITY)]} {
 report_activity_annotation > $::env(POWER_OUT).annotation
 report_power -format json > $::env(POWER_OUT).json
 report_power
+
+# Leaf cells by kind: a cell that is not sequential and drives a pin that the timing engine
+# places in a clock's network (from the SDC's clock sources) is a clock tree cell.
+set leaves [get_cells -hierarchical -filter "is_hierarchical == false" *]
+set kinds [dict create]
+foreach cell $leaves {
+  set master [get_lib_cells -of_objects $cell]
+  if {[get_property $master is_macro] || [get_property $master is_memory]} {
+    set kind macro
+  } elseif {[get_property $master is_clock_gate]} {
+    set kind clock_gate
+  } elseif {[get_property $master is_sequential]} {
+    set kind register
+  } else {
+    set kind logic
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $pin]} {
+        set kind clock
+        break
+      }
+    }
+  }
+  dict set kinds [get_full_name $cell] $kind
+}
+
+# The registers below each clock gate are found by following its output through buffers and
+# inverters only, so a nested gate ends the walk and keeps its own registers.
+set gated_by [dict create]
+foreach gate $leaves {
+  if {[dict get $kinds [get_full_name $gate]] ne "clock_gate"} {
+    continue
+  }
+  set front [get_pins -of_objects $gate -filter "direction == output"]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach driver $front {
+      foreach load [get_pins -leaf -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set name [get_full_name $cell]
+        set master [get_lib_cells -of_objects $cell]
+        if {[dict get $kinds $name] eq "register"} {
+          dict set gated_by $name [get_full_name $gate]
+        } elseif {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+        }
+      }
+    }
+    set front $next
+  }
+}
+
+# power of every leaf cell, in W
+set scene [sta::cmd_scene]
+set table [open $::env(POWER_OUT).tsv w]
+puts $table "instance\tcell\tinternal\tswitching\tleakage\ttotal\tkind\tgated_by"
+foreach cell $leaves {
+  set name [get_full_name $cell]
+  lassign [sta::instance_power $cell $scene] internal switching leakage total
+  set gate "-"
+  if {[dict exists $gated_by $name]} {
+    set gate [dict get $gated_by $name]
+  }
+  puts $table [join [list $name [get_property $cell ref_name] $internal $switching $leakage $total \
+    [dict get $kinds $name] $gate] "\t"]
+}
+close $table
