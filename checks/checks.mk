@@ -423,6 +423,31 @@ check-idle_power-case:
 	grep -q "FAULT idle standard-cell power is 70.4% of the workload's" $$log || { cat $$log; exit 1; }; \
 	echo "idle_power.py failed tests/cases/checks_idle_power at 70.4% of the workload's power, as it must"
 
+# power of each window by level and group, from the cell tables that a top's idle check leaves in its
+# work folder; run it after that check
+check_breakdown_work = $(CHECKS_BUILD)/idle_power/$(call check_top_name,$1,$2)
+
+define power_breakdown_rules
+.PHONY: power-breakdown-$(call check_top_name,$1,$2)
+power-breakdown-$(call check_top_name,$1,$2):
+	$(CHECK_PY) checks/power_breakdown.py --work $(call check_breakdown_work,$1,$2) \
+	  --name $(call check_name,gunwale_nmt,$1,$2) --rst $(call check_breakdown_work,$1,$2)/breakdown.rst
+endef
+
+$(call check_top_rules,power_breakdown_rules)
+
+.PHONY: power-breakdown check-power_breakdown-case
+power-breakdown: $(foreach rev,$(CHECK_REVS),power-breakdown-$(rev))
+
+# a workload table whose cells sum to 2.96% less than its session's total
+check-power_breakdown-case:
+	@mkdir -p $(CHECKS_BUILD)/cases; log=$(CHECKS_BUILD)/cases/power_breakdown.log; case=tests/cases/checks_power_breakdown; \
+	if $(CHECK_PY) checks/power_breakdown.py --work $$case > $$log 2>&1; then \
+	  cat $$log; echo "power_breakdown.py passed a cell table 2.96% short of its session's total"; exit 1; fi; \
+	grep -q "power_busy.tsv sums to 10.180 mW, 2.96% from the session's total of 10.490 mW, more than 0.5%" $$log \
+	  || { cat $$log; exit 1; }; \
+	echo "power_breakdown.py failed tests/cases/checks_power_breakdown on a table 2.96% short of its total, as it must"
+
 # stage report on every routed layout: constraints, macros inside the core, supplies and legal placement
 check_report_dir = $(if $(call eco_changes,$1,$2,$3),$(call eco_results_$3,$1,$2)/reports,$(FLOW_BUILD)/$1/reports-$2)
 check_report_summary = $(call check_report_dir,$1,$2,$3)/6_final/summary.txt
@@ -450,8 +475,8 @@ $(foreach eco,$(ECOS),$(eval check-report_stage-$(eco): $(call check_item_target
 # every check, each failing case first; a failed check is listed with its figures and faults
 # the rev B pin comparison and its case have their rules with the hand-off views
 CHECK_CASES := check-scan_flush-case check-reset_four_state-case check-vt_mix-case check-utilization-case \
-	check-channels-case check-ir_share-case check-idle_power-case check-flat_timing-case check-revb_pins-case \
-	check-handoff_views-case
+	check-channels-case check-ir_share-case check-idle_power-case check-power_breakdown-case check-flat_timing-case \
+	check-revb_pins-case check-handoff_views-case
 CHECK_TARGETS := check-scan_flush check-reset_four_state check-reset_four_state-synth check-reset_four_state-layout \
 	check-vt_mix check-utilization check-channels check-ir_share \
 	check-flat_timing check-revb_pins check-idle_power check-report_stage
