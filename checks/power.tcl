@@ -35,11 +35,18 @@ report_power -format json > $::env(POWER_OUT).json
 report_power
 
 # Leaf cells by kind: a cell that is not sequential and drives a pin that the timing engine
-# places in a clock's network (from the SDC's clock sources) is a clock tree cell.
-set leaves [get_cells -hierarchical -filter "is_hierarchical == false" *]
+# places in a clock's network (from the SDC's clock sources) is a clock tree cell. Cells without
+# a Liberty view (tap cells) draw no power in the session and are left out.
 set kinds [dict create]
-foreach cell $leaves {
+set leaves {}
+set physical 0
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
   set master [get_lib_cells -of_objects $cell]
+  if {$master eq ""} {
+    incr physical
+    continue
+  }
+  lappend leaves $cell
   if {[get_property $master is_macro] || [get_property $master is_memory]} {
     set kind macro
   } elseif {[get_property $master is_clock_gate]} {
@@ -59,7 +66,8 @@ foreach cell $leaves {
 }
 
 # The registers below each clock gate are found by following its output through buffers and
-# inverters only, so a nested gate ends the walk and keeps its own registers.
+# inverters only, so a nested gate ends the walk and keeps its own registers. The net's connected
+# pins are taken across the hierarchy, so a root gate reaches the registers inside a partition.
 set gated_by [dict create]
 foreach gate $leaves {
   if {[dict get $kinds [get_full_name $gate]] ne "clock_gate"} {
@@ -69,9 +77,17 @@ foreach gate $leaves {
   while {[llength $front] > 0} {
     set next {}
     foreach driver $front {
-      foreach load [get_pins -leaf -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set loads [[get_nets -of_objects $driver] connected_pin_iterator]
+      while {[$loads has_next]} {
+        set load [$loads next]
+        if {[get_property $load direction] ne "input"} {
+          continue
+        }
         set cell [get_cells -of_objects $load]
         set name [get_full_name $cell]
+        if {![dict exists $kinds $name]} {
+          continue
+        }
         set master [get_lib_cells -of_objects $cell]
         if {[dict get $kinds $name] eq "register"} {
           dict set gated_by $name [get_full_name $gate]
@@ -79,6 +95,7 @@ foreach gate $leaves {
           lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
         }
       }
+      $loads finish
     }
     set front $next
   }
@@ -99,3 +116,4 @@ foreach cell $leaves {
     [dict get $kinds $name] $gate] "\t"]
 }
 close $table
+puts "cell table: [llength $leaves] cells in $::env(POWER_OUT).tsv, $physical without a Liberty view left out"
