@@ -113,3 +113,7 @@ r108,gunwale_nmt-revb,signoff,67.0,0.0,9.6,18,0,47531.4,74.0,20860,0.8,r17_relea
 r109,nmt_bank-eco1,signoff,6.3,0.0,9.1,-,0,4858.0,53.3,21979,0.5,r17_release_1_3.rst
 r110,gunwale_nmt-eco1-base,signoff,51.1,0.0,9.6,-,0,48289.8,73.9,21186,1.6,r17_release_1_3.rst
 r111,gunwale_nmt-eco1-revb,signoff,66.9,0.0,9.6,-,0,47535.5,74.0,20902,0.8,r17_release_1_3.rst
+r112,nmt_msg_engine-base,signoff-power,-,-,-,-,-,-,-,-,-,r18_release_1_3_power.rst
+r113,nmt_msg_engine-revb,signoff-power,-,-,-,-,-,-,-,-,-,r18_release_1_3_power.rst
+r114,gunwale_nmt-eco1-base,signoff-power,-,-,-,-,-,-,-,-,-,r18_release_1_3_power.rst
+r115,gunwale_nmt-eco1-revb,signoff-power,-,-,-,-,-,-,-,-,-,r18_release_1_3_power.rst
