@@ -80,6 +80,8 @@ def read_session_total(path):
         raise BreakdownError(f"cannot read the power report {path} ({error})") from None
 
 
+# A cell's kind is the power session's: clock tree cells are those whose output the timing
+# engine places in a clock's network, and a register's gate is found by walking that network.
 def group_of(cell, gated_gates):
     if cell["kind"] == "macro":
         return "sram"
