@@ -422,6 +422,20 @@ def write_level(args, plan, tile):
                             "set others [without [port_names *] [concat $scan $crossbar [port_names {link_*}]]]",
                             f"set_io_pin_constraint -region bottom:{fmt(corner)}-{fmt(width - tile.margin)}"
                             " -pin_names $others"]
+        # The top's M5 straps end at the engine's south edge. A pin beside a strap pair has no
+        # straight M5 track down, and the jogs of two such neighbours on M4 broke the end-of-line
+        # rules at the edge, so no pin stands over a pair.
+        strap = plan["tile"]["m5_straps"]
+        pair = 2 * strap["width_um"] + strap["spacing_um"]
+        x = strap["offset_um"] - tile.engine_x
+        while x < -strap["clearance_um"] - pair:
+            x += strap["pitch_um"]
+        pin_constraints += ["", "# nothing over the top's M5 strap pairs"]
+        while x - strap["clearance_um"] < width:
+            low = max(0.0, x - strap["clearance_um"])
+            high = min(width, x + pair + strap["clearance_um"])
+            pin_constraints.append(f"exclude_io_pin_region -region bottom:{fmt(low)}-{fmt(high)}")
+            x += strap["pitch_um"]
         bottom, top = link_band(tile, tile.engine_y)
         pins = {"link_*": {"side": "west", "layers": ["M4", "M6"], "min": bottom, "max": top},
                 "*": {"side": "south", "layers": ["M5"]}}
