@@ -495,7 +495,7 @@ CHECK_CASES := check-scan_flush-case check-reset_four_state-case check-vt_mix-ca
 CHECK_TARGETS := check-scan_flush check-reset_four_state check-reset_four_state-synth check-reset_four_state-layout \
 	check-reset_four_state-bench \
 	check-vt_mix check-utilization check-channels check-ir_share \
-	check-flat_timing check-revb_pins check-idle_power check-report_stage
+	check-flat_timing check-revb_pins check-idle_power power-breakdown check-report_stage
 CHECK_ECO_TARGETS := $(foreach eco,$(ECOS),$(addsuffix -$(eco),$(CHECK_TARGETS)) check-reset_four_state-bench-$(eco))
 
 .PHONY: checks checks-cases

@@ -34,6 +34,13 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
+# Release 2.0's power target: at most 78.6 mW, 10% below release 1.3's lower figure (rev B,
+# 87.40 mW), and at most 90% of release 1.3 on the locked workload (78.97 and 78.72 mW),
+# whichever is lower, at either revision
+[[goal]]
+figure = "power_mw"
+max = 78.6
+
 [[macro]]
 name = "nmt_bank"
 lef = "$bank_views/nmt_bank.lef"
