@@ -404,6 +404,11 @@ check_power_basis = $(foreach level,$(CHECK_LEVELS),$(level)$(if $(call eco_chan
 
 # An ECO's run takes the patched bench and package of its top's design description, whose bench
 # includes its tests from the patched copy.
+# The rack budget is set at idle, so idle power may not rise above release 1.3's, as this check
+# measured it on its layouts and the locked workload (run record "release 1.3's power on the locked workload")
+CHECK_IDLE_MW_base := 4.38
+CHECK_IDLE_MW_revb := 4.21
+
 define idle_power_rules
 .PHONY: check-idle_power-$(call check_top_name,$1,$2)
 check-idle_power-$(call check_top_name,$1,$2): $(call check_level_netlists,gunwale_nmt,$1,$2) $(CHECK_CELLS)
@@ -412,7 +417,7 @@ check-idle_power-$(call check_top_name,$1,$2): $(call check_level_netlists,gunwa
 	  --spef $(call check_spef,gunwale_nmt,$1,$2) --block-spef nmt_bank=$(call check_spef,nmt_bank,$1,$2) \
 	  --block-spef nmt_msg_engine=$(call check_spef,nmt_msg_engine,$1,$2) \
 	  $(foreach lib,$(CHECK_POWER_LIBS),--liberty $(lib)) --sdc constraints/gunwale_nmt.sdc \
-	  --basis "$(strip $(call check_power_basis,$1,$2))" --power "$$(PNR_EXE) -no_init -exit -threads $(CHECK_THREADS) {script}" \
+	  --basis "$(strip $(call check_power_basis,$1,$2))" --limit-mw $(CHECK_IDLE_MW_$1) --power "$$(PNR_EXE) -no_init -exit -threads $(CHECK_THREADS) {script}" \
 	  $$(foreach file,$$(call check_package,$2) $(CHECK_CELLS) $(CHECK_SRAM_MODELS) \
 	    $(call check_level_netlists,gunwale_nmt,$1,$2) $$(call check_design_field,$2,bench.files),--file $$(file)) \
 	  --plusarg +test=workload --plusarg +period_ns=$$(TB_TOP_PERIOD) \
@@ -427,7 +432,8 @@ $(call check_top_rules,idle_power_rules)
 check-idle_power: $(call check_top_targets,idle_power)
 $(foreach eco,$(ECOS),$(eval check-idle_power-$(eco): $(call check_top_targets,idle_power,$(eco))))
 
-# a two-flop design whose idle window toggles half as often as its busy one
+# a two-flop design whose idle window toggles half as often as its busy one, against the share and
+# against a bound in mW
 check-idle_power-case:
 	@mkdir -p $(CHECKS_BUILD)/cases; log=$(CHECKS_BUILD)/cases/idle_power.log; case=tests/cases/checks_idle_power; \
 	if $(CHECK_PY) checks/idle_power.py --top idle_case --netlist $$case/design.v \
@@ -436,7 +442,17 @@ check-idle_power-case:
 	    --scope idle_case_tb/dut --busy-activity $$case/busy.vcd --idle-activity $$case/idle.vcd > $$log 2>&1; then \
 	  cat $$log; echo "idle_power.py passed an idle window at 70% of the busy one's power"; exit 1; fi; \
 	grep -q "FAULT idle standard-cell power is 70.4% of the workload's" $$log || { cat $$log; exit 1; }; \
-	echo "idle_power.py failed tests/cases/checks_idle_power at 70.4% of the workload's power, as it must"
+	echo "idle_power.py failed tests/cases/checks_idle_power at 70.4% of the workload's power, as it must"; \
+	log=$(CHECKS_BUILD)/cases/idle_power_mw.log; \
+	if $(CHECK_PY) checks/idle_power.py --top idle_case --netlist $$case/design.v \
+	    $(foreach lib,$(call check_libs,TT,LVT),--liberty $(lib)) --sdc $$case/idle_case.sdc --basis none \
+	    --power "$(PNR_EXE) -no_init -exit -threads $(CHECK_THREADS) {script}" --work $(CHECKS_BUILD)/cases/idle_power_mw \
+	    --scope idle_case_tb/dut --busy-activity $$case/busy.vcd --idle-activity $$case/idle.vcd \
+	    --limit-pct 100 --limit-mw 0.0001 > $$log 2>&1; then \
+	  cat $$log; echo "idle_power.py passed an idle window above its bound in mW"; exit 1; fi; \
+	grep -q "FAULT idle standard-cell power is [0-9.]* mW, more than 0.0001 mW" $$log || { cat $$log; exit 1; }; \
+	grep -q "FAULT .*% of the workload's" $$log && { cat $$log; echo "idle_power.py failed the share at 100%"; exit 1; }; \
+	echo "idle_power.py failed tests/cases/checks_idle_power above a bound of 0.0001 mW, as it must"
 
 # power of each window by level and group, from the cell tables that a top's idle check leaves in its
 # work folder; run it after that check

@@ -144,6 +144,7 @@ def main():
     parser.add_argument("--power", required=True, help="power session command with {script}")
     parser.add_argument("--work", required=True)
     parser.add_argument("--limit-pct", type=float, default=15.0)
+    parser.add_argument("--limit-mw", type=float, help="the idle window's standard-cell power, at most")
     parser.add_argument("--scope", help="the design's scope in the activity files")
     parser.add_argument("--busy-activity", help="activity file of the workload window, in place of simulation")
     parser.add_argument("--idle-activity", help="activity file of the idle window, in place of simulation")
@@ -213,12 +214,16 @@ def main():
         print(f"FIGURE idle_power_pct {ratio:.1f}")
         if ratio > args.limit_pct:
             faults.append(f"idle standard-cell power is {ratio:.1f}% of the workload's, more than {args.limit_pct:g}%")
+        if args.limit_mw is not None and standard["idle"] > args.limit_mw:
+            faults.append(f"idle standard-cell power is {standard['idle']:.3f} mW, more than {args.limit_mw:g} mW")
     for fault in faults:
         print(f"FAULT {fault}")
     if faults:
         print(f"IDLE POWER FAIL: {work.name}")
         return 1
-    print(f"IDLE POWER PASS: {work.name}, {ratio:.1f}% of the workload's standard-cell power, at most {args.limit_pct:g}%")
+    bound = f" and {args.limit_mw:g} mW" if args.limit_mw is not None else ""
+    print(f"IDLE POWER PASS: {work.name}, {ratio:.1f}% of the workload's standard-cell power and"
+          f" {standard['idle']:.3f} mW, at most {args.limit_pct:g}%{bound}")
     return 0
 
 
