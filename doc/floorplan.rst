@@ -1,11 +1,11 @@
 Floorplan
 =========
 
-The tile is a rectangle of 324.0 by 201.69 um in rev A, long side east-west.
+The tile is a rectangle of 315.36 by 197.91 um in rev A, long side east-west.
 Four banks stand in a row along the south edge, above a band of top-level rows,
 and the message engine lies along the north edge, east of a column of top-level
 rows at the west end. The spine of top-level logic lies between the banks and
-the engine. Rev B is the same tile with a strip of 3.51 um taken off the north
+the engine. Rev B is the same tile with a strip of 3.78 um taken off the north
 edge, all of it from the engine. The numbers below come from
 ``flow/floorplan.py``, which sizes every outline from the level's routed area
 (from its synthesized area before the first route) and writes the Tcl that
@@ -22,13 +22,15 @@ Outline sizing
 
 Each partition's core holds its routed cells and macros at the level's target
 utilization, and the core margin is 0.54 um on every side. The routed area is
-taken from the level's last routed layout (runs r35, r36 and r37 in the run
+taken from a routed layout of the level (runs r116, r36 and r121 in the run
 table) and entered in ``flow/floorplan.toml``. Before a level is first routed,
 the generator estimates that area from the synthesized netlist instead: each
 flop grows by 0.0729 um² in the scan swap (``SDFHx1`` against ``DFFHQNx1``), and
 the tree, sizing and hold repair add 13% in the bank and 25% in the engine. That
 estimate gave outlines 2.7 um too tall for the bank and 0.8 um too low for the
-engine, so it now serves only the first layout.
+engine, and release 2.0's bank, whose gated registers lost their multiplexers,
+filled its estimated outline to 57.0% (r116), so the estimate serves only a
+first layout.
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +40,9 @@ engine, so it now serves only the first layout.
      - nmt_msg_engine rev A
      - nmt_msg_engine rev B
    * - Routed cells and macros (um²)
-     - 4828.2
-     - 4001.4
-     - 4006.2
+     - 4546.4 (r116)
+     - 4001.4 (r36)
+     - 3978.5 (r121)
    * - Macros (um²)
      - 1100.8 (4 x 128x64)
      - 1375.9 (6 x 64x64)
@@ -50,13 +52,13 @@ engine, so it now serves only the first layout.
      - 50%
      - 55%
    * - Core area needed (um²)
-     - 9109.8
+     - 8578.1
      - 8002.8
-     - 7284.0
+     - 7233.6
    * - Outline (um)
-     - 77.76 x 119.88
+     - 75.60 x 116.10
      - 205.2 x 40.23
-     - 205.2 x 36.72
+     - 205.2 x 36.45
    * - Utilization of that area
      - 53.0%
      - 50.1%
@@ -73,12 +75,15 @@ cross them, and the margins: 35.64 um. That least height and the estimated area
 at 55% set the engine's width of 205.2 um. Each revision's height is then its
 core area over that width, rounded to one row (0.27 um), because a step of two
 rows moves the engine's utilization by 0.7 points: 40.23 um in rev A and
-36.72 um in rev B, which leaves rev B a channel of 7.64 um beside its SRAMs.
+36.45 um in rev B, which leaves rev B a channel of 7.37 um beside its SRAMs.
+The rev B engine's routed area moves with its outline: at 36.72 um it filled
+54.2% (r120), and at 36.18 um 55.5% (r121), each just outside the 0.5 points
+allowed, so its height comes from the second.
 
-The rev B strip is the difference of the two heights, 3.51 um. It is 1.7% of
-the rev A tile's area (1,137 um² of 65,347 um²). Across the tile's width the
+The rev B strip is the difference of the two heights, 3.78 um. It is 1.9% of
+the rev A tile's area (1,192 um² of 62,413 um²). Across the tile's width the
 strip takes 205.2 um of engine rows, the top of the link column west of the
-engine (17.28 um wide) and the top of the corner east of it (101.52 um wide).
+engine (17.28 um wide) and the top of the corner east of it (92.88 um wide).
 The strip of rows along the north edge of that corner, which holds the core
 ports' buffers, moves south with the edge and stays 3.24 um tall.
 
@@ -89,10 +94,13 @@ top has only M7, which runs north-south, so every east-west crossbar wire runs
 in the spine on M2, M4 and M6. A spine of 25 um left the global route with over
 59,000 tracks of overflow in its middle. The engine's origin is rounded up to
 0.192 um, a common multiple of the M4 and M6 pitches, so that its pins lie on
-the top's tracks, which makes the spine 38.16 um. The tile is 324.0 um wide
-(750 steps of 0.432 um), near the width at which this stack gives the planned
-aspect of 1.6 (325.1 um), and 201.69 um tall in rev A (aspect 1.61) and
-198.18 um in rev B.
+the top's tracks, which makes the spine 38.10 um. The tile's width is set for
+the aspect. The narrower tile of release 2.0 follows from its smaller bank: at
+release 1.3's 324.0 um the new bank's stack would be 194.67 um tall, an aspect
+of 1.66. The tile is 315.36 um
+wide (730 steps of 0.432 um), the step nearest the width at which this stack
+gives 1.6 (315.9 um) with three equal channels, and 197.91 um tall in rev A
+(aspect 1.59) and 194.13 um in rev B.
 
 Placement in the tile
 ---------------------
@@ -104,11 +112,11 @@ Placement in the tile
      - Origin (um)
      - Size (um)
    * - ``u_bank0`` to ``u_bank3``
-     - x = 0, 82.08, 164.16, 246.24; y = 3.24
-     - 77.76 x 119.88
+     - x = 0, 79.92, 159.84, 239.76; y = 3.24
+     - 75.60 x 116.10
    * - ``u_msg``
-     - 17.28, 161.28
-     - 205.2 x 40.23 (36.72 in rev B)
+     - 17.28, 157.44
+     - 205.2 x 40.23 (36.45 in rev B)
 
 The channels between banks are 4.32 um wide, within the specification's
 12 um. The middle channel carries the clocks, the resets and the engine's and
@@ -119,11 +127,11 @@ logic. A column of 17.28 um west of the engine, from the spine to the north edge
 holds the buffers of the router link ports, and a band of 3.24 um under the
 banks holds the buffers of the south ports (AHB-Lite, clocks, resets,
 interrupt, test and scan), so those ports get a buffer next to their pins. The
-corner east of the engine is 101.52 um wide. Its rows are cut away but for a
+corner east of the engine is 92.88 um wide. Its rows are cut away but for a
 strip of 3.24 um along the north edge, which holds the buffers of the core ports
 above it. The other core port pins stand over the engine, which holds no top
 cells, so their first cells are in the spine, about 40 um south, and their wires
-cross the engine on M7. With rows in the whole corner with rows, the corner took most of the spine's logic, and
+cross the engine on M7. With rows in the whole corner, the corner took most of the spine's logic, and
 the crossbar wires into it overflowed the global route up to 871% at its one
 side open to the spine.
 
@@ -187,9 +195,9 @@ where a row moved up would end above the core's top row. The rows stand at:
      - 28.576
    * - ``nmt_msg_engine`` rev B
      - north, under the core margin
-     - 8.172
-     - 8.160
-     - 36.160 (core top 36.180)
+     - 7.910
+     - 7.872
+     - 35.872 (core top 35.910)
 
 An SRAM's M4 pins are 0.024 um wide. Where an M5 track crosses them, the router
 drops its via on the pin, against the end of the SRAM's own M4 supply bar, and
@@ -211,7 +219,7 @@ Pins
      - west
      - M4 and M6 in turn
      - router links, from 0.3 um above the engine's south edge to 0.3 um below
-       the northmost 5% of rev A (161.58 to 191.305 um)
+       the northmost 5% of rev A (157.74 to 187.714 um)
    * - top
      - north
      - M7
@@ -239,14 +247,20 @@ Pins
      - M5
      - the crossbar ports (``net_req_*``, ``net_rsp_*``, ``out_req_*``) within
        50 um of the tile's middle, the scan ports within 16 um of it, every
-       other port from 16.2 um east of the west edge
+       other port from 16.2 um east of the west edge, and none over the top's
+       M5 strap pairs
 
 West and south pins are fixed by the plan, identical in both revisions and clear
 of the northmost 5% of rev A. North pins keep their order and move down with the
 edge in rev B. The engine's pins keep out of its first 16.2 um, where the link
 wires turn in from the west edge. Its crossbar pins face the middle of the
 spine, which all four banks reach alike: placed by the engine's own logic, they
-sat over bank 0, and a response from bank 3 missed the period by 82 ps. Each bank's scan ports lie on its
+sat over bank 0, and a response from bank 3 missed the period by 82 ps. The
+top's M5 straps end at the engine's south edge, and a pin beside a strap pair
+has no straight M5 track down: in the first release 2.0 tiles two such
+neighbours jogged on M4, broke its end-of-line rules, and held the router at
+18 violations (r118, r119). The engine's pins therefore keep 0.2 um clear of
+each pair. Each bank's scan ports lie on its
 south edge, straight above the top's scan pins, so that a buffer in the south
 band sits between the two.
 
@@ -272,14 +286,15 @@ Clock tree
 ----------
 
 Each partition builds its tree on ``clk_core`` with the skew bounded to 20 ps.
-The SRAM clock pins are set aside while the tree is built, and each SRAM port's
+In the bank, each of the 28 register group gates is moved to the centre of the
+registers that it clocks before the tree is built. The SRAM clock pins are set aside while the tree is built, and each SRAM port's
 clock gate is moved beside its pin and sized up to ``ICGx5``. After the tree the
 gate is hung two buffer levels nearer the root, so that the SRAM, which needs
 50 ps of hold on its inputs, is clocked no later than the registers that feed it.
 
 At the top, ``clk_core`` enters at the centre of the south edge and climbs the
 middle channel to the spine. The four gates that clock the banks stand together
-at the spine's centre (162.0, 142.2 um), the root of their branches. The tree
+at the spine's centre (157.68, 138.39 um), the root of their branches. The tree
 counts each partition's clock pin with the insertion delay of its timing view,
 and may spend up to 60 ps of skew on paths that need it, within 80 ps in all.
 A partition whose registers, at its pin's arrival plus that delay, still come

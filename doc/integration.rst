@@ -19,24 +19,25 @@ Revisions
      - Rev A (``base``)
      - Rev B (``revb``)
    * - Tile outline (um)
-     - 324.0 x 201.69
-     - 324.0 x 198.18
+     - 315.36 x 197.91
+     - 315.36 x 194.13
    * - ``nmt_bank`` outline (um), four at y = 3.24
-     - 77.76 x 119.88
+     - 75.60 x 116.10
      - the same layout
-   * - ``nmt_msg_engine`` outline (um), at (17.28, 161.28)
+   * - ``nmt_msg_engine`` outline (um), at (17.28, 157.44)
      - 205.2 x 40.23
-     - 205.2 x 36.72
+     - 205.2 x 36.45
    * - North edge
-     - y = 201.69 um
-     - y = 198.18 um, 3.51 um lower
+     - y = 197.91 um
+     - y = 194.13 um, 3.78 um lower
 
 The south edge stays at y = 0 and the west edge at x = 0 in both revisions.
-The derivation of every outline is in Floorplan, Outline sizing.
+The outlines are release 2.0's, and the derivation of every outline is in
+Floorplan, Outline sizing.
 
 Every figure below comes from release 1.0's clean ``make signoff`` run, r71 to
-r75, on these outlines, unless it names another run. Later releases' figures
-are in the release notes.
+r75, on release 1.0's outlines (324.0 x 201.69 um in rev A), unless it names
+another run. Later releases' figures are in the release notes.
 
 Views
 -----
@@ -202,12 +203,12 @@ Top level
      -
      -
 
-The north pins are 0.032 um wide and 0.18 um deep, so they reach down to the
+The north pins are 0.032 um wide and 0.24 um deep, so they reach down to the
 engine's north edge. The other pins have the least size of their layer.
 
 The west and south pins are identical in both revisions and lie below
-y = 191.605 um, clear of the northmost 5% of rev A. The north pins keep their
-x positions and order and move down with the edge by 3.51 um in rev B. The
+y = 188.014 um, clear of the northmost 5% of rev A. The north pins keep their
+x positions and order and move down with the edge by 3.78 um in rev B. The
 rev B pin comparison (``make check-revb_pins``) holds the two revisions to these
 rules on the routed tops, from their DEF and their LEF abstracts, and shows
 that both tops place the same bank GDS at the same coordinates. It passed in the

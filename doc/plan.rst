@@ -32,27 +32,30 @@ configuration under ``signoff/``.
      - input register, request queue, four 128x64 SRAMs, forwarding window,
        atomic unit, response FIFO
      - 21,000
-     - 17,479 (queue of 24)
+     - 11,680 (queue of 24)
    * - ``nmt_msg_engine``
      - ``u_msg``
      - packet builder and parser, three SRAM queues (six 64x64 SRAMs), link
        credits, outstanding-tag tables, fences
      - 21,000
-     - 11,491
+     - 11,497
    * - ``gunwale_nmt``
      - top
      - core port stages, request and response crossbars, arbiters, delivery
        registers, root clock gates, response serializers, registers, AHB-Lite
        slave, reset synchronizers
      - 11,000 of its own
-     - 10,763 of its own
+     - 10,947 of its own
 
 Rev B is built from the same RTL and constraints as the variant ``revb`` of
 ``nmt_msg_engine`` and ``gunwale_nmt``. The ``nmt_bank`` layout is shared by
 both revisions.
 
-The synthesized counts are those of the whole sign-off runs r62, r63 and r65.
-The routed tile of rev A holds about 128,000 placed cells without fill (four
+The synthesized counts are those of release 2.0's synthesis (run record
+"release 2.0, the gated bank and the new tile laid out"). The bank's fell from
+17,442 in release 1.3, because the 4,496 flops behind its local clock gates no
+longer need feedback multiplexers; nothing was added to make up the count.
+In release 1.3 the routed tile of rev A held about 128,000 placed cells without fill (four
 banks of 21,756, the engine's 19,665 and the top's 21,147 in runs r51, r52 and
 r67), against about 116,000 in the requirements. The sign-off limit ``cells``
 of each level is a ceiling on synthesized cells, and the size check allows 1.5
@@ -474,10 +477,10 @@ in Floorplan, and the derivation is summarized here.
      - Rev A
      - Rev B
    * - Tile (um)
-     - 324.0 x 201.69 (aspect 1.61)
-     - 324.0 x 198.18 (aspect 1.63)
+     - 315.36 x 197.91 (aspect 1.59)
+     - 315.36 x 194.13 (aspect 1.62)
    * - ``nmt_bank`` outline (um), four in a row at y = 3.24
-     - 77.76 x 119.88
+     - 75.60 x 116.10
      - same
    * - Channels between banks (um)
      - 4.32, 4.32, 4.32
@@ -486,16 +489,16 @@ in Floorplan, and the derivation is summarized here.
      - 3.24
      - same
    * - Spine (um)
-     - 38.16
+     - 38.10
      - same
    * - Link column of top rows, west of the engine (um)
      - 17.28
      - same
-   * - ``nmt_msg_engine`` outline (um), at (17.28, 161.28)
+   * - ``nmt_msg_engine`` outline (um), at (17.28, 157.44)
      - 205.2 x 40.23
-     - 205.2 x 36.72
+     - 205.2 x 36.45
    * - Corner east of the engine (um)
-     - 101.52 wide, rows only in a strip of 3.24 along the north edge
+     - 92.88 wide, rows only in a strip of 3.24 along the north edge
      - same
 
 Sizes of the SRAMs
@@ -523,11 +526,11 @@ for the 64x64 SRAM, with every signal pin on one long edge on M4.
      - 6 in the engine
      - 1,404.5
 
-The 22 SRAMs cover 5,898.8 um², 9.0% of the rev A tile (65,347.6 um²). Every
+The 22 SRAMs cover 5,898.8 um², 9.5% of the rev A tile (62,413.4 um²). Every
 SRAM stands upright. In a bank they stand in two columns of two at the south
 corners, the west column mirrored, so that every pin edge faces the logic
-between the columns. They take 2 x 33.6 = 67.2 um of the bank's 119.88 um
-height and 2 x 8.36 = 16.72 um of its 77.76 um width. The engine's six stand
+between the columns. They take 2 x 33.6 = 67.2 um of the bank's 116.10 um
+height and 2 x 8.36 = 16.72 um of its 75.60 um width. The engine's six stand
 along its south margin in three back-to-back pairs, one queue a pair, centred
 at 25%, 52% and 80% of its width, with a channel of at least 6.48 um above them
 for the wires that cross the pairs. In rev B the pairs stand on the north
@@ -548,14 +551,16 @@ Outlines
 
 Each partition's core holds the level's routed cells and SRAMs at its
 utilization target, with a 0.54 um margin on each side. The routed area is the
-cell and macro area of the level's last routed layout (r35 to r37), as
+cell and macro area of a routed layout of the level (r116, r36 and r121), as
 ``flow/floorplan.toml`` records it. Before a first route the generator has only
 an estimate: the synthesized logic, 0.0729 um² more per flop for the scan swap,
 and 13% (bank) or 25% (engine) for buffers, sizing, the clock tree and hold
 repair, measured after the clock tree (Outlines from the growth measured after
 the clock tree, r16 to r18). Routed at outlines from that estimate, the bank
 filled 51.8% and the engine 51.1% (56.8% in rev B), outside the 0.5 points that
-the utilization check allows, so the outlines now follow the routed area.
+the utilization check allows, so the outlines now follow the routed area. In
+release 2.0 the bank's estimate gave 73.44 x 111.24 um, which its routed cells
+filled to 57.0% (r116).
 
 .. list-table::
    :header-rows: 1
@@ -565,25 +570,25 @@ the utilization check allows, so the outlines now follow the routed area.
      - ``nmt_msg_engine`` rev A
      - ``nmt_msg_engine`` rev B
    * - Routed cells and SRAMs (um²)
-     - 4,828.2 (r35)
+     - 4,546.4 (r116)
      - 4,001.4 (r36)
-     - 4,006.2 (r37)
+     - 3,978.5 (r121)
    * - Utilization target
      - 53%
      - 50%
      - 55%
    * - Core area (um²)
-     - 4,828.2 / 0.53 = 9,109.8
+     - 4,546.4 / 0.53 = 8,578.1
      - 4,001.4 / 0.50 = 8,002.8
-     - 4,006.2 / 0.55 = 7,284.0
+     - 3,978.5 / 0.55 = 7,233.6
    * - Core height over the core width (um)
-     - 9,109.8 / 76.68 = 118.80
+     - 8,578.1 / 74.52 = 115.11
      - 8,002.8 / 204.12 = 39.21
-     - 7,284.0 / 204.12 = 35.69
+     - 7,233.6 / 204.12 = 35.44
    * - Outline (um), margins added and rounded
-     - 77.76 x 119.88
+     - 75.60 x 116.10
      - 205.2 x 40.23
-     - 205.2 x 36.72
+     - 205.2 x 36.45
    * - Utilization of the outline at that area
      - 53.0%
      - 50.1%
@@ -591,7 +596,7 @@ the utilization check allows, so the outlines now follow the routed area.
 
 Widths are rounded to 0.432 um (a multiple of the 0.054 um site and of the
 0.048 um M4 and M5 pitch). A bank's width is a quarter of the tile's width less
-three channels, (324.0 - 3 x 4.32) / 4 = 77.76 um, and its height is rounded to
+three channels, (315.36 - 3 x 4.32) / 4 = 75.60 um, and its height is rounded to
 two rows (0.54 um). The engine's heights are rounded to one row (0.27 um),
 because a step of two rows moves its utilization by 0.7 points.
 
@@ -599,19 +604,20 @@ The engine's width comes from its lowest outline. It can be no lower than an
 SRAM, the channel above the pairs and the margins, 28.0 + 6.48 + 2 x 0.54 =
 35.56 um, or 35.64 um in rows, and the estimated area at 55% at that height
 gives the width of 205.2 um. Both revisions keep that width. At the routed area
-rev B is 36.72 um tall, which leaves a channel of 7.64 um beside the SRAMs.
+rev B is 36.45 um tall, which leaves a channel of 7.37 um beside the SRAMs.
 
 The tile's height is the stack of the south band, a bank, the spine and the
-engine, rounded up to a row of the top: 3.24 + 119.88 + 38.16 + 40.23 =
-201.51 um, so 201.69 um, and the core port pins reach down the last 0.18 um to
+engine, rounded up to a row of the top: 3.24 + 116.10 + 38.10 + 40.23 =
+197.67 um, so 197.91 um, and the core port pins reach down the last 0.24 um to
 the engine. The spine is planned at 38 um for the crossbar's east-west wires,
 not for its cells. Over the partitions the top has only M7, which runs
 north-south, so every east-west crossbar wire runs in the spine on M2, M4 and
 M6, and a spine of 25 um left 59,037 tracks of global route overflow (Top
 routed, r29). The engine's origin is rounded up to 0.192 um (a multiple of the
-M4 and M6 pitches), which makes the spine 38.16 um. The tile width for an
-aspect of 1.6 solves to 325.1 um, and the tile keeps 324.0 um (750 steps of
-0.432 um), which gives 1.61.
+M4 and M6 pitches), which makes the spine 38.10 um. The tile width for an
+aspect of 1.6 solves to 315.9 um, and the tile is 315.36 um (730 steps of
+0.432 um, with three equal channels), which gives 1.59. Release 1.3's tile was
+324.0 um wide, and its banks 77.76 x 119.88 um.
 
 The top's own rows lie in the spine, the channels, the south band, the link
 column and the corner's north strip. The band holds the buffers of the south
@@ -626,14 +632,14 @@ corner, and the global route overflowed by 100,611 tracks (Top routed, r28).
 Rev B strip
 ~~~~~~~~~~~
 
-Rev B removes a strip of 3.51 um from the full north edge. Its height comes
+Rev B removes a strip of 3.78 um from the full north edge. Its height comes
 from the engine alone: at the same width and with its cells unchanged, the
-engine is 40.23 um tall at 50% in rev A and 36.72 um at 55% in rev B, and the
-strip is the difference. It is 324.0 x 3.51 = 1,137.2 um², 1.7% of the rev A
-tile (65,347.6 um²), against the specification's figure of about 2%. Across
-the tile's width the strip takes 205.2 um of the engine, the top 3.51 um of the
+engine is 40.23 um tall at 50% in rev A and 36.45 um at 55% in rev B, and the
+strip is the difference. It is 315.36 x 3.78 = 1,192.1 um², 1.9% of the rev A
+tile (62,413.4 um²), against the specification's figure of about 2%. Across
+the tile's width the strip takes 205.2 um of the engine, the top 3.78 um of the
 link column west of it (17.28 um wide, above the link pins) and the top of the
-corner east of it (101.52 um wide). The strip of rows that holds the core
+corner east of it (92.88 um wide). The strip of rows that holds the core
 ports' buffers in that corner moves south with the north edge and stays
 3.24 um tall. The south edge stays at y = 0, the west and south pins keep their
 exact places, and the north pins move down with the edge in the same order.
@@ -655,8 +661,8 @@ free.
    * - top
      - west
      - M4 and M6 in turn
-     - router links from y = 161.58 to 191.305 um, 0.3 um above the engine's
-       south edge and 0.3 um below the northmost 5% of rev A (191.6055 um)
+     - router links from y = 157.74 to 187.714 um, 0.3 um above the engine's
+       south edge and 0.3 um below the northmost 5% of rev A (188.0145 um)
    * - top
      - north
      - M7
@@ -762,7 +768,7 @@ Clocking
 
 ``clk_core`` enters at the centre of the south edge and climbs the middle
 channel to the spine. Four root clock gates (``nmt_bank_clock``, one per bank)
-stand together at the spine's centre (162.0, 142.2 um), the root of their
+stand together at the spine's centre (157.68, 138.39 um), the root of their
 branches, each driving one bank's clock pin. A gate's enable is a register in
 the spine beside it. It is set in the cycle in which the arbiter grants the
 bank, so that the bank has an edge while the delivery register presents the
@@ -774,7 +780,26 @@ to an idle bank is answered in as many cycles as one to a busy bank with the
 same backlog. The engine and the spine stay on the free-running clock and gate
 their own register groups locally.
 
-Each partition builds its tree with the skew bounded to 20 ps. The SRAM clock
+Inside each bank, 28 local gates clock the register groups that hold their
+value on most cycles, 4,496 of the bank's 5,608 flops: one gate for each of the
+request queue's 23 store entries, opened in the cycle that writes it, one for
+the queue's head register, opened on a pop or a load from the input register,
+and one for each of the response FIFO's 4 store entries, opened on either
+beat's write. The response FIFO's head register is the bank's response port
+register, and its load follows ``rsp_ready`` late in the cycle, so it stays on
+the free clock with its multiplexer. The input register and the forwarding
+loop's registers stay on the free clock too, so the loop gains no gate delay or
+skew between its launch and capture flops. Every local gate's enable is ORed
+with the internal core reset's assertion, and its test enable is ``scan_en`` or
+``test_mode``, so every flop is clocked in reset, scan shift and capture. The
+push term of a store entry's enable follows the issue stage's take in the same
+cycle, so that path ends at the gate's enable and is timed as a clock-gating
+check against the gate's clock pin, which arrives ahead of the flops' by the
+gated branch's delay.
+
+Each partition builds its tree with the skew bounded to 20 ps. Before the tree
+is built, each register group's gate is moved to the centre of the registers it
+clocks, so that its branch starts in the middle of its sinks. The SRAM clock
 pins are set aside while the tree is built, and each SRAM port's clock gate is
 moved beside its clock pin and sized up to ``ICGx5``. After the tree the gate
 is hung two buffer levels nearer the root, so that an SRAM, which needs 50 ps
@@ -871,25 +896,25 @@ Sizes and margins
      - ``busy`` covers the response FIFO, so the hold only bridges the bank's
        first edges
    * - Bank utilization
-     - 53% target, outline from the routed area of r35
+     - 53% target, outline from the routed area of r116
      - 0.5 points, held by the utilization check on the routed layout
    * - Engine utilization
-     - 50% (55% rev B) target, outlines from the routed areas of r36 and r37
+     - 50% (55% rev B) target, outlines from the routed areas of r36 and r121
      - 0.5 points, held by the utilization check on the routed layout
    * - Engine height
-     - 40.23 um in rev A at 50%, 36.72 um in rev B at 55%, at least 35.64 um
+     - 40.23 um in rev A at 50%, 36.45 um in rev B at 55%, at least 35.64 um
        for an SRAM, a 6.48 um channel and the margins
-     - 1.16 um more channel above the SRAMs in rev B (7.64 um)
+     - 0.89 um more channel beside the SRAMs in rev B (7.37 um)
    * - Spine
-     - 38 um for the crossbar's east-west wires, 38.16 um on the engine's
+     - 38 um for the crossbar's east-west wires, 38.10 um on the engine's
        0.192 um origin grid
-     - 508 tracks of global route overflow left in rev A (r38), no router marker
-       (Top routed)
+     - 253 tracks of global route overflow left in rev A (r124), no router
+       marker
    * - Rev B strip
-     - 40.23 - 36.72 = 3.51 um, 1.7% of the tile
+     - 40.23 - 36.45 = 3.78 um, 1.9% of the tile
      - against about 2% in the specification
    * - Link pins
-     - 161.58 to 191.305 um, 0.3 um inside the engine's south edge and the
+     - 157.74 to 187.714 um, 0.3 um inside the engine's south edge and the
        northmost 5% of rev A
      - 0.3 um at each end
    * - Channels

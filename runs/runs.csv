@@ -117,3 +117,13 @@ r112,nmt_msg_engine-base,signoff-power,-,-,-,-,-,-,-,-,-,r18_release_1_3_power.r
 r113,nmt_msg_engine-revb,signoff-power,-,-,-,-,-,-,-,-,-,r18_release_1_3_power.rst
 r114,gunwale_nmt-eco1-base,signoff-power,-,-,-,-,-,-,-,-,-,r18_release_1_3_power.rst
 r115,gunwale_nmt-eco1-revb,signoff-power,-,-,-,-,-,-,-,-,-,r18_release_1_3_power.rst
+r116,nmt_bank-base,6_final,20.3,0.0,7.1,-,0,3422.8,57.0,19736,0.5,r19_release_2_0_layout.rst
+r117,nmt_bank-base,6_final,32.6,0.0,8.1,-,0,3391.2,52.7,19637,4.0,r19_release_2_0_layout.rst
+r118,gunwale_nmt-base,5_2_route,-,-,-,440,18,-,-,-,-,r19_release_2_0_layout.rst
+r119,gunwale_nmt-revb,5_2_route,-,-,-,22,18,-,-,-,-,r19_release_2_0_layout.rst
+r120,nmt_msg_engine-revb,6_final,-,-,-,-,0,2539.5,54.2,18890,-,r19_release_2_0_layout.rst
+r121,nmt_msg_engine-revb,6_final,-,-,-,-,0,2574.0,55.5,-,-,r19_release_2_0_layout.rst
+r122,nmt_msg_engine-base,6_final,26.5,0.0,5.7,-,0,2583.4,49.9,19380,2.1,r19_release_2_0_layout.rst
+r123,nmt_msg_engine-revb,6_final,38.5,0.0,2.4,-,0,2567.5,55.0,19240,0.5,r19_release_2_0_layout.rst
+r124,gunwale_nmt-base,6_final,29.4,0.0,10.4,253,0,2750.4,-,20890,1.3,r19_release_2_0_layout.rst
+r125,gunwale_nmt-revb,6_final,26.2,0.0,5.0,36,0,2695.3,-,20885,1.3,r19_release_2_0_layout.rst
