@@ -106,9 +106,10 @@ on every level. `.ci/run` installs what it needs and calls it.
 | Command | What it does |
 |---|---|
 | `make ci` | The checks above, in about 20 minutes |
-| `make signoff` | Every level from a clean checkout to GDS, ECO rounds included, then ECO 1's layouts of the bank and both tops, the whole `signoff run` of each layout and each ECO layout (partitions side by side, each top after its partitions), and the project's own checks; it prints each verdict and each step's time |
-| `make checks` | The project's own checks on the routed layouts of the release and of ECO 1: scan flush, four-state reset, Vt mix, utilization, channels, IR share, flat timing, idle power, rev B pins, stage reports |
-| `make handoff` | The hand-off views into `build/handoff/`, ECO 1's for the bank and both tops and the release's for the engine: merged GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF per corner, SDC per mode and pin orders per edge, each set checked against its layout |
+| `make signoff` | Every level from a clean checkout to GDS, ECO rounds included, the whole `signoff run` of each layout (partitions side by side, each top after its partitions), and the project's own checks; it prints each verdict and each step's time |
+| `make checks` | The project's own checks on the routed layouts: scan flush, four-state reset (with every register clock gate's edges in reset), Vt mix, utilization, channels, IR share, flat timing, idle power (share and mW), the power breakdown by level and group, rev B pins, stage reports |
+| `make gates-LEVEL-REV` | Clock-gating setup and hold of every clock gate at SS and FF, and the bank's forwarding loop, on the routed layout |
+| `make handoff` | The hand-off views into `build/handoff/`: merged GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF per corner, SDC per mode and pin orders per edge, each set checked against its layout |
 | `make model` | The two Murphi models and their deliberately broken copies (needs the Debian package rumur) |
 | `make help` | The layout targets of each level and revision |
 
