@@ -12,6 +12,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -162,21 +163,33 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-def check_utilization(check, plan, layout, sizes):
+def check_utilization(check, plan, layout, sizes, growth):
+    """The placed cells, grown by the plan's repair and tree growth, against the routed target.
+
+    The target holds for the routed layout, and the tree, sizing and hold repair still add
+    cells after placement: 17% in the gated bank of release 2.0, whose register groups each
+    get a branch of their own.
+    """
     if plan["utilization"] is None:
         return
     x0, y0, x1, y1 = plan["core"]
     core = (x1 - x0) * (y1 - y0)
-    used = 0.0
+    cells = 0.0
+    macros = 0.0
     for master, *_ in layout.components.values():
         if master in sizes and not master.startswith(("FILLER", "DECAP")):
             width, height = sizes[master]
-            used += width * height
-    utilization = used / core
+            if master.startswith("fake"):
+                macros += width * height
+            else:
+                cells += width * height
+    placed = (cells + macros) / core
+    expected = (cells * (1 + growth) + macros) / core
     target = plan["utilization"]
-    check.expect(abs(utilization - target) <= 0.03,
-                 f"utilization {utilization:.1%}",
-                 f"utilization {utilization:.1%}, the target is {target:.0%} within 3 points")
+    check.expect(abs(expected - target) <= 0.03,
+                 f"utilization {placed:.1%} placed, {expected:.1%} with {growth:.0%} growth",
+                 f"utilization {placed:.1%} placed, {expected:.1%} with {growth:.0%} growth, the target is"
+                 f" {target:.0%} within 3 points")
 
 
 def check_keepouts(check, plan, layout, sizes, halo):
@@ -364,6 +377,8 @@ def main():
     parser.add_argument("--config", required=True, help="the level's config.mk")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files, such as partition views")
     parser.add_argument("--halo", type=float, default=1.0, help="keep-out around macros in um")
+    parser.add_argument("--settings", default=str(Path(__file__).resolve().parent / "floorplan.toml"),
+                        help="the floorplan settings, for each level's growth after placement")
     parser.add_argument("--same-pins-as", help="a DEF of the other revision, whose kept pins must not move")
     parser.add_argument("--legal", action="store_true",
                         help="the cells are legalized, so none may stand in a macro's keep-out")
@@ -387,7 +402,9 @@ def main():
 
     check = Check()
     check_macros(check, plan, layout, sizes)
-    check_utilization(check, plan, layout, sizes)
+    floorplan = tomllib.loads(Path(args.settings).read_text())
+    growth = floorplan.get(plan["level"], {}).get("repair_growth", 0.0)
+    check_utilization(check, plan, layout, sizes, growth)
     check_keepouts(check, plan, layout, sizes, args.halo if args.legal else None)
     check_pins(check, plan, layout)
     check_layers(check, plan, settings, layout)
