@@ -283,4 +283,4 @@ signoff-verdict:
 	echo "checks: status $$(cat $(STEP_LOGS)/checks.status 2>/dev/null)"; \
 	test "$$(cat $(STEP_LOGS)/checks.status 2>/dev/null)" = 0 || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: not passed:$$failed"; exit 1; fi; \
-	echo "make signoff: SIGNOFF PASS at every level and revision and on every ECO layout, and every check passed"
+	echo "make signoff: SIGNOFF PASS at every level and revision, and every check passed"

@@ -127,3 +127,8 @@ r122,nmt_msg_engine-base,6_final,26.5,0.0,5.7,-,0,2583.4,49.9,19380,2.1,r19_rele
 r123,nmt_msg_engine-revb,6_final,38.5,0.0,2.4,-,0,2567.5,55.0,19240,0.5,r19_release_2_0_layout.rst
 r124,gunwale_nmt-base,6_final,29.4,0.0,10.4,253,0,2750.4,-,20890,1.3,r19_release_2_0_layout.rst
 r125,gunwale_nmt-revb,6_final,26.2,0.0,5.0,36,0,2695.3,-,20885,1.3,r19_release_2_0_layout.rst
+r126,nmt_bank-base,signoff,34.6,0.0,8.2,8,0,3353.9,52.7,18356,4.2,r20_release_2_0_signoff.rst
+r127,nmt_msg_engine-base,signoff,29.2,0.0,5.0,805,0,2583.4,49.9,18070,2.3,r20_release_2_0_signoff.rst
+r128,nmt_msg_engine-revb,signoff,31.9,0.0,7.4,1795,0,2567.5,55.0,18014,0.5,r20_release_2_0_signoff.rst
+r129,gunwale_nmt-base,signoff,32.9,0.0,6.9,253,0,2629.5,-,16742,1.6,r20_release_2_0_signoff.rst
+r130,gunwale_nmt-revb,signoff,15.7,0.0,9.7,36,0,2575.1,-,16765,1.6,r20_release_2_0_signoff.rst
