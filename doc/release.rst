@@ -63,14 +63,31 @@ ECO 1's views of the bank and both tops and release 1.2's of the engine.
 Release 2.0
 -----------
 
-Release 2.0 is the next stepping, laid out again from RTL at every level. It
-is in progress and not signed off. ECO 1's patch is folded into the RTL, model
-and benches, so fetch-and-OR and fetch-and-AND are the design's own, and the
-directed cases file that the patched model writes is
-``tests/cases/top_directed.hex`` again. ECO 1's patch, layout scripts, design
-descriptions and sign-off configurations have left the tree, and release 1.3
-is built again from its own commit. The bank's request queue store, its head
-register and the response FIFO's store get local clock gates.
+Release 2.0 is the next stepping, laid out again from RTL at every level. Its
+RTL was frozen at commit ``0755277``. It is not yet a release: its clean run
+from a fresh clone has not been made.
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+- ECO 1's patch is folded into the RTL, model and benches, so fetch-and-OR and
+  fetch-and-AND are the design's own, and the directed cases file that the
+  model writes is ``tests/cases/top_directed.hex`` again. ECO 1's patch,
+  layout scripts, design descriptions and sign-off configurations have left
+  the tree. Release 1.3 is built again from its own commit, ``f9c8002``.
+- The bank's request queue store (23 entries), its head register and the
+  response FIFO's store (4 entries), 4,496 flops, are clocked through 28
+  local clock gates (Specification, Clocking). Every port and register
+  behaves as in release 1.3, cycle for cycle, and the locked benches pass
+  unchanged. The bank synthesizes to 11,676 cells against 17,438.
+- The bank is 75.60 x 116.10 um (77.76 x 119.88 um in 1.3), and the tile
+  315.36 x 197.91 um in rev A and 315.36 x 194.13 um in rev B (324.0 x 201.69
+  and 324.0 x 198.18 um). The rev B strip is 3.78 um (3.51 um). The engine's
+  width, the spine and the pin rules are kept, and the engine's south pins
+  keep clear of the top's M5 strap pairs.
+- The idle power check also holds the idle figure in mW to release 1.3's, and
+  the four-state reset check counts every register clock gate's edges in
+  reset. The power breakdown by level and group joins the project's checks.
 
 Release 1.3
 -----------
