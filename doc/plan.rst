@@ -728,12 +728,12 @@ figure, which is the higher, is used and nothing is added. Each SRAM wrapper
 gates its read and write clocks by the port's enable, so an SRAM draws clock
 energy only on an access.
 
-The figures below come from the clean run of release 1.3 (r105, r106 and r109
-to r111, and its checks), on ECO 1's bank and tile and release 1.2's engine.
-ECO 1's workload adds a hot word of mixed atomics to the tile's.
-Power is sign-off's, over the sustained part of the workload run at TT
-(0.7 V), and the drop is a share of 0.7 V. All of them rest on the register
-files' typical-only views, so they are estimates.
+The figures below come from release 2.0's whole runs (r126 to r130) and the
+project's checks that followed them, with release 1.3's tapeout set on the
+same locked workload in parentheses (r109, r112 to r115). Power is
+sign-off's, over the sustained part of the workload run at TT (0.7 V), and
+the drop is a share of 0.7 V. All of them rest on the register files'
+typical-only views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -745,23 +745,37 @@ files' typical-only views, so they are estimates.
      - 22 x 5.9 = 130 mW
      - the SRAMs' Liberty
    * - Power of the sustained workload, ``nmt_bank``
-     - 18.21 mW (18.05 mW before ECO 1, 3.60 of it in the four SRAMs)
-     - r109 (r93)
+     - 11.06 mW (18.21 mW), 3.69 of it in the four SRAMs
+     - r126 (r109)
    * - Power of the sustained workload, ``nmt_msg_engine``
-     - 6.03 mW (rev A) and 6.22 mW (rev B), 1.21 of each in the six SRAMs
-     - r105, r106
+     - 6.03 mW (rev A) and 6.12 mW (rev B) (6.09 and 6.29 mW)
+     - r127, r128 (r112, r113)
    * - Power of the sustained workload, the tile (every level)
-     - 87.69 mW (rev A) and 87.40 mW (rev B)
-     - r110, r111
-   * - Idle power, standard cells (limit 15% of the workload's)
-     - 8.5% (rev A) and 8.2% (rev B)
-     - idle power check of release 1.3's run
+     - 59.03 mW (rev A) and 58.78 mW (rev B) (87.75 and 87.47 mW), against
+       at most 78.6 mW
+     - r129, r130 (r114, r115, derived)
+   * - Idle power, standard cells (limit 15% of the workload's, and release
+       1.3's figure in mW)
+     - 4.18 mW, 14.0% (rev A) and 4.18 mW, 14.1% (rev B) (4.38 and 4.21 mW)
+     - idle power check
+   * - Leakage of the standard cells, share of the workload's power at TT
+     - 0.55% (0.29%)
+     - power breakdown
    * - Static IR drop, partitions (limit 1.0%)
-     - bank 0.34%, engine 0.40% (rev A) and 0.60% (rev B)
-     - r109, r105, r106
+     - bank 0.25%, engine 0.43% (rev A) and 0.51% (rev B)
+     - r126 to r128
    * - Static IR drop, top (limit 2.0%), and with the partition it feeds
-     - 1.13% (rev A) and 1.41% (rev B), the top's own drop
-     - r110, r111
+     - 0.89% (rev A) and 1.86% (rev B), the top's own drop; 1.33% and 2.38%
+       with the engine
+     - r129, r130, IR share check
+
+Release 2.0's targets are every target of the specification, and three of
+its own: the tile's workload power at most 78.6 mW (10% below release 1.3's
+lower figure, and below 90% of release 1.3 on the locked workload, 78.97 and
+78.72 mW), a goal in ``signoff/gunwale_nmt.toml``; the idle power in mW no
+higher than release 1.3's as the idle check measures it (4.38 and 4.21 mW),
+since the rack budget is set at idle; and the forwarding loop at +15 ps or
+more of setup slack at sign-off (+53.1 ps in r126).
 
 Clocking
 --------
