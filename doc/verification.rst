@@ -497,17 +497,14 @@ leave out is found only by the benches.
        Requesters other than the top's one delivery register, which may be
        granted a request in any cycle in which it is empty or being taken.
 
-ECO 1
------
+Atomic OR and AND
+-----------------
 
-The benches of ECO 1 are the frozen benches with the patch of ``eco/eco1.patch``
-applied in the copy under ``build/eco1/src``. The ECO's design descriptions
-(``designs/eco1_nmt_bank.json``, ``designs/eco1_gunwale_nmt.json``) name the
-copy's RTL and benches, and the top's names its own directed cases file,
-``tests/cases/eco1_top_directed.hex`` (2,400 cases, written by the patched
-``model/top_cases.py`` through ``make eco1-cases``), through ``+cases`` in the
-``directed`` run. The frozen cases file and benches are unchanged. The run
-lists are those of the frozen levels.
+The benches test fetch-and-OR and fetch-and-AND, which came as ECO 1 in
+release 1.3 and are part of the RTL from release 2.0. The benches and the
+directed cases file, ``tests/cases/top_directed.hex`` (2,401 records, written
+by ``model/top_cases.py``), are those that ECO 1 patched and that the lock now
+holds.
 
 .. list-table::
    :header-rows: 1
@@ -531,8 +528,8 @@ lists are those of the frozen levels.
    * - OR and AND in random traffic, and their count in ``ATOMICS``
      - Top ``random``, ``registers``, ``register_cases``
 
-Each new check was seen to fail on a scratch copy of the patched RTL broken on
-purpose (nothing of it committed):
+When ECO 1 added them, each new check was seen to fail on a scratch copy of
+the patched RTL broken on purpose (nothing of it committed):
 
 .. list-table::
    :header-rows: 1
@@ -559,18 +556,26 @@ purpose (nothing of it committed):
    * - 32-bit OR writes both halves
      - ``expected ...00000000ffffffff, got ...00000001ffffffff`` (bank ``ops``)
 
-Every run of both benches passed on the patched RTL, as did random seeds 3 to
-40 at the top and the bank, and ``reset_idle``, ``reset_core`` and ``directed``
-with the ECO's cases in the four-state simulator. The ECO's sign-off bench runs
-are in the run record of ECO 1.
+Every run of both benches passed on ECO 1's patched RTL, as did random seeds 3
+to 40 at the top and the bank (run record of ECO 1), and every run passes on
+release 2.0's RTL. ``make signoff`` repeats ``reset_idle``, ``reset_core`` and
+``directed`` of the top bench in the four-state simulator
+(``make check-reset_four_state-bench``).
 
-``make signoff`` repeats the four-state runs of the patched bench with the
-ECO's cases file (``make check-reset_four_state-bench-eco1``). They run from the
-copy's folder, because the simulator takes an included file from its working
-folder before the include path and would otherwise read the release's tests.
-The project's other checks run on the ECO's layouts of the bank and both tops,
-with the release's layouts of the engine, as targets ending in ``-eco1``. The
-idle power check of the ECO takes the patched bench's workload run.
+Clock gates in the bank
+-----------------------
+
+Release 2.0's local clock gates in the bank change no port or register's
+behaviour, so the locked benches are the test of the function and run
+unchanged. What they cannot see is a gate that reset leaves shut, since every
+gated entry is written before it is read. The four-state reset check counts
+the clean edges of every register clock gate of the tile while the core reset
+is asserted (169 gates, at least 8 each, SRAM port gates aside) on the RTL,
+the synthesized netlists and both routed tiles, and fails a copy of the queue
+whose head gate lacks the reset term. Sign-off's mutant that drops that term
+in a store entry's gate survives the benches for the same reason, and this
+check is its test. Each gate's enable is timed as a clock-gating check at both
+corners (``make gates-nmt_bank-base``).
 
 The bank pipeline model has one read-modify-write kind (add) for every atomic.
 OR and AND take the same issue class, queue class, bypass and write as add and
