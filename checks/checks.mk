@@ -199,7 +199,8 @@ endef
 
 $(foreach eco,$(ECOS),$(eval $(call four_state_eco_rules,$(eco))))
 
-# the planned root gate that reset could not open, and a bank's head register gate without the reset term
+# the planned root gate that reset could not open, and a copy of the bank's queue whose head register
+# gate lacks the reset term
 check-reset_four_state-case:
 	@mkdir -p $(CHECKS_BUILD)/cases; log=$(CHECKS_BUILD)/cases/reset_four_state.log; \
 	if $(call check_reset_run,$(filter-out rtl/top/nmt_bank_clock.sv,$(CHECK_RESET_RTL)) \
@@ -210,9 +211,11 @@ check-reset_four_state-case:
 	    { cat $$log; echo "the four-state reset bench missed bank $$bank's lost clock"; exit 1; }; \
 	done; \
 	echo "the four-state reset bench failed a root gate that stays shut in reset, as it must"; \
-	log=$(CHECKS_BUILD)/cases/reset_four_state_gate.log; \
-	if $(call check_reset_run,$(filter-out rtl/bank/nmt_bank_queue.sv,$(CHECK_RESET_RTL)) \
-	    tests/cases/checks_reset_four_state/nmt_bank_queue.sv,case_gate) > $$log 2>&1; then \
+	log=$(CHECKS_BUILD)/cases/reset_four_state_gate.log; queue=$(CHECKS_BUILD)/cases/reset_gate/nmt_bank_queue.sv; \
+	mkdir -p $$(dirname $$queue); \
+	sed 's/(pop | input_to_held | ~rst_n)/(pop | input_to_held)/' rtl/bank/nmt_bank_queue.sv > $$queue; \
+	if cmp -s rtl/bank/nmt_bank_queue.sv $$queue; then echo "the head gate's reset term was not found to take out"; exit 1; fi; \
+	if $(call check_reset_run,$(filter-out rtl/bank/nmt_bank_queue.sv,$(CHECK_RESET_RTL)) $$queue,case_gate) > $$log 2>&1; then \
 	  cat $$log; echo "the four-state reset bench passed a queue head gate that reset leaves shut"; exit 1; fi; \
 	for bank in 0 1 2 3; do \
 	  grep -q "gate .*u_bank$$bank.u_queue.u_held_gate.*: 0 edges during reset" $$log || \
