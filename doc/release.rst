@@ -89,6 +89,20 @@ Changes since 1.3
   the four-state reset check counts every register clock gate's edges in
   reset. The power breakdown by level and group joins the project's checks.
 
+Status at 2.0
+~~~~~~~~~~~~~
+
+The layouts of commit ``e88050b`` gave SIGNOFF PASS at ``nmt_bank``,
+``nmt_msg_engine`` rev A and rev B and ``gunwale_nmt`` rev A and rev B in whole
+runs that renewed ``runs/signoff.csv`` (r126 to r130), every one of the
+project's checks passed on them, and ``make handoff`` built and checked all
+five view sets, with the rev B pin comparison passing. The tile draws
+59.03 mW (rev A) and 58.78 mW (rev B) over the locked workload, against at
+most 78.6 mW, and the forwarding loop keeps +53.1 ps. The figures are in the
+run record "release 2.0's layouts signed off". The clean run with
+``--release`` from a fresh clone has not been made, so 2.0 is not yet a
+signed-off release, and its tapeout set is not yet named.
+
 Release 1.3
 -----------
 
