@@ -32,28 +32,27 @@ configuration under ``signoff/``.
      - input register, request queue, four 128x64 SRAMs, forwarding window,
        atomic unit, response FIFO
      - 21,000
-     - 11,680 (queue of 24)
+     - 11,676 (queue of 24)
    * - ``nmt_msg_engine``
      - ``u_msg``
      - packet builder and parser, three SRAM queues (six 64x64 SRAMs), link
        credits, outstanding-tag tables, fences
      - 21,000
-     - 11,497
+     - 11,491
    * - ``gunwale_nmt``
      - top
      - core port stages, request and response crossbars, arbiters, delivery
        registers, root clock gates, response serializers, registers, AHB-Lite
        slave, reset synchronizers
      - 11,000 of its own
-     - 10,947 of its own
+     - 10,803 of its own
 
 Rev B is built from the same RTL and constraints as the variant ``revb`` of
 ``nmt_msg_engine`` and ``gunwale_nmt``. The ``nmt_bank`` layout is shared by
 both revisions.
 
-The synthesized counts are those of release 2.0's synthesis (run record
-"release 2.0, the gated bank and the new tile laid out"). The bank's fell from
-17,442 in release 1.3, because the 4,496 flops behind its local clock gates no
+The synthesized counts are those that sign-off read in release 2.0's whole
+runs, r126 to r130. The bank's fell from 17,438 in release 1.3, because the 4,496 flops behind its local clock gates no
 longer need feedback multiplexers; nothing was added to make up the count.
 In release 1.3 the routed tile of rev A held about 128,000 placed cells without fill (four
 banks of 21,756, the engine's 19,665 and the top's 21,147 in runs r51, r52 and
