@@ -63,9 +63,10 @@ ECO 1's views of the bank and both tops and release 1.2's of the engine.
 Release 2.0
 -----------
 
-Release 2.0 is the next stepping, laid out again from RTL at every level. Its
-RTL was frozen at commit ``0755277``. It is not yet a release: its clean run
-from a fresh clone has not been made.
+Release 2.0 is the next stepping, laid out again from RTL at every level. It
+is commit ``30197bb``, which also gives its layouts and figures; its RTL was
+frozen at commit ``0755277``. The views to tape out are those of ``make
+handoff`` on the release commit, one set for each of the five layouts.
 
 Changes since 1.3
 ~~~~~~~~~~~~~~~~~
@@ -92,16 +93,33 @@ Changes since 1.3
 Status at 2.0
 ~~~~~~~~~~~~~
 
-The layouts of commit ``e88050b`` gave SIGNOFF PASS at ``nmt_bank``,
-``nmt_msg_engine`` rev A and rev B and ``gunwale_nmt`` rev A and rev B in whole
-runs that renewed ``runs/signoff.csv`` (r126 to r130), every one of the
-project's checks passed on them, and ``make handoff`` built and checked all
-five view sets, with the rev B pin comparison passing. The tile draws
-59.03 mW (rev A) and 58.78 mW (rev B) over the locked workload, against at
-most 78.6 mW, and the forwarding loop keeps +53.1 ps. The figures are in the
-run record "release 2.0's layouts signed off". The clean run with
-``--release`` from a fresh clone has not been made, so 2.0 is not yet a
-signed-off release, and its tapeout set is not yet named.
+One ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``30197bb``, with no ``build/``, gave SIGNOFF PASS at ``nmt_bank``,
+``nmt_msg_engine`` rev A and rev B and ``gunwale_nmt`` rev A and rev B, with
+``lock`` and ``record`` judged at each and ``levels`` and the power goal at the
+tops (runs r131 to r135, run record "release 2.0 signed off"). Every one of the
+project's checks passed, and ``make handoff`` in the same clone built and
+checked the views of both revisions, the rev B pin comparison among the
+checks. ``signoff/pending`` is empty. Release 2.0 is therefore **signed off**.
+The tile draws 59.03 mW (rev A) and 58.78 mW (rev B) over the locked workload,
+against at most 78.6 mW and 87.75 and 87.47 mW for release 1.3 on the same
+workload; the idle standard-cell power is 4.18 mW in both revisions (14.0% and
+14.1% of the workload's); the forwarding loop keeps +53.1 ps; and the
+standard-cell leakage is 0.55% of the workload's power at TT. The
+before-and-after table is in the run record "release 2.0's layouts signed
+off".
+
+Known limits at 2.0
+~~~~~~~~~~~~~~~~~~~
+
+The least hold margins are +5.0 ps in the rev A engine and +6.9 ps at the rev A
+top. The rev B top's drop is 1.86% of its 2.0% share. The idle share rose to
+14.0% and 14.1% of the 15% limit because the workload's power fell, and rev B's
+idle figure is 4.18 mW against release 1.3's 4.21 mW. The bank's mutant that
+drops a store gate's reset term survives the locked benches and is caught by
+the four-state reset check. The limits of 1.3 (typical-only register file
+views, the other surviving mutants, no bump map, reserved ops from the network
+in ``BANK_REQUESTS``) stand.
 
 Release 1.3
 -----------

@@ -132,3 +132,8 @@ r127,nmt_msg_engine-base,signoff,29.2,0.0,5.0,805,0,2583.4,49.9,18070,2.3,r20_re
 r128,nmt_msg_engine-revb,signoff,31.9,0.0,7.4,1795,0,2567.5,55.0,18014,0.5,r20_release_2_0_signoff.rst
 r129,gunwale_nmt-base,signoff,32.9,0.0,6.9,253,0,2629.5,-,16742,1.6,r20_release_2_0_signoff.rst
 r130,gunwale_nmt-revb,signoff,15.7,0.0,9.7,36,0,2575.1,-,16765,1.6,r20_release_2_0_signoff.rst
+r131,nmt_bank-base,signoff,34.6,0.0,8.2,-,0,3353.9,52.7,18356,-,r21_release_2_0.rst
+r132,nmt_msg_engine-base,signoff,29.2,0.0,5.0,-,0,2545.2,49.9,18070,-,r21_release_2_0.rst
+r133,nmt_msg_engine-revb,signoff,31.9,0.0,7.4,-,0,2531.8,55.0,18014,-,r21_release_2_0.rst
+r134,gunwale_nmt-base,signoff,32.9,0.0,6.9,-,0,2629.5,-,16742,-,r21_release_2_0.rst
+r135,gunwale_nmt-revb,signoff,15.7,0.0,9.7,-,0,2575.1,-,16765,-,r21_release_2_0.rst

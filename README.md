@@ -19,17 +19,19 @@ from the engine's height.
 
 ## Status
 
-The tree is release 2.0: ECO 1's atomic OR and AND are part of the RTL, and
-the bank clocks its request queue and response FIFO stores through 28 local
-clock gates, which cut the tile's workload power by a third. Its RTL was
-frozen at commit `0755277`. Its layouts, from commit `e88050b`, gave SIGNOFF
-PASS at all five levels and revisions in whole runs that renewed
-`runs/signoff.csv` (r126 to r130, run record "release 2.0's layouts signed
-off"), and every project check and `make handoff` passed on them. The clean
-`make signoff SIGNOFF_FLAGS=--release` from a fresh clone has not been made,
-so release 2.0 is **not yet signed off as a release**.
+Release 2.0, commit `30197bb` (layouts and figures from the same commit), is
+**signed off**: ECO 1's atomic OR and AND are part of the RTL, and the bank
+clocks its request queue and response FIFO stores through 28 local clock
+gates, which cut the tile's workload power by a third. Its RTL was frozen at
+commit `0755277`. One `make signoff SIGNOFF_FLAGS=--release` on a fresh clone
+of `30197bb` with no `build/` gave SIGNOFF PASS at all five levels and
+revisions, with `lock` and `record` judged at each (runs r131 to r135, run
+record "release 2.0 signed off"), every project check passed, and `make
+handoff` in the same clone built and checked both revisions' views. Its
+figures equal those of the recording runs r126 to r130 (run record "release
+2.0's layouts signed off"), whose layouts are the same byte for byte.
 
-The signed-off release is 1.3, commit `f9c8002` (doc/release.rst): release
+The previous release is 1.3, commit `f9c8002` (doc/release.rst): release
 1.2 with ECO 1 edited into the routed bank and tops. It is built again from
 its own commit, since this tree no longer holds ECO 1's patch, layout scripts
 or configurations. Release 1.2 is commit `893e0c6`, release 1.1 commit
@@ -58,7 +60,8 @@ chip's bump map.
 ## Targets against measured results
 
 The figures are those of release 2.0's whole runs r126 to r130 and the
-project's checks that ended the same `make signoff`, with release 1.3's in
+project's checks that ended the same `make signoff`, which the release run
+(r131 to r135) repeated on the same layouts, with release 1.3's in
 parentheses where the change moved them (run record "release 2.0's layouts
 signed off"). Estimates are marked.
 
@@ -84,7 +87,7 @@ signed off"). Estimates are marked.
 | Stage report of each routed layout | pass | pass / pass | pass / pass | `make check-report_stage` |
 | Outline (die area limit) | 8,777.2 um2 (9,420) | 8,255.2 um2 (8,350) | 62,412.9 um2 (66,000) | whole sign-off runs |
 | Coverage of the RTL, lines / branches | 100% / 100% | 100% / 100% | 100% / 100% | whole sign-off runs |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | r126 to r130, recording runs, not a release |
+| Sign-off verdict, as a release | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | runs r131 to r135 |
 
 ## Building and testing
 
