@@ -101,6 +101,9 @@ tops (runs r131 to r135, run record "release 2.0 signed off"). Every one of the
 project's checks passed, and ``make handoff`` in the same clone built and
 checked the views of both revisions, the rev B pin comparison among the
 checks. ``signoff/pending`` is empty. Release 2.0 is therefore **signed off**.
+The same command on a fresh clone, run again on a new build machine, passed
+with the same figures at every level, and ``make handoff`` passed with it
+(runs r136 to r140, run record "release 2.0 rebuilt on a new machine").
 The tile draws 59.03 mW (rev A) and 58.78 mW (rev B) over the locked workload,
 against at most 78.6 mW and 87.75 and 87.47 mW for release 1.3 on the same
 workload; the idle standard-cell power is 4.18 mW in both revisions (14.0% and

@@ -137,3 +137,8 @@ r132,nmt_msg_engine-base,signoff,29.2,0.0,5.0,-,0,2545.2,49.9,18070,-,r21_releas
 r133,nmt_msg_engine-revb,signoff,31.9,0.0,7.4,-,0,2531.8,55.0,18014,-,r21_release_2_0.rst
 r134,gunwale_nmt-base,signoff,32.9,0.0,6.9,-,0,2629.5,-,16742,-,r21_release_2_0.rst
 r135,gunwale_nmt-revb,signoff,15.7,0.0,9.7,-,0,2575.1,-,16765,-,r21_release_2_0.rst
+r136,nmt_bank-base,signoff,34.6,0.0,8.2,-,0,3353.9,52.7,18356,-,r22_release_2_0_rebuilt.rst
+r137,nmt_msg_engine-base,signoff,29.2,0.0,5.0,-,0,2545.2,49.9,18070,-,r22_release_2_0_rebuilt.rst
+r138,nmt_msg_engine-revb,signoff,31.9,0.0,7.4,-,0,2531.8,55.0,18014,-,r22_release_2_0_rebuilt.rst
+r139,gunwale_nmt-base,signoff,32.9,0.0,6.9,-,0,2629.5,-,16742,-,r22_release_2_0_rebuilt.rst
+r140,gunwale_nmt-revb,signoff,15.7,0.0,9.7,-,0,2575.1,-,16765,-,r22_release_2_0_rebuilt.rst

@@ -29,7 +29,10 @@ revisions, with `lock` and `record` judged at each (runs r131 to r135, run
 record "release 2.0 signed off"), every project check passed, and `make
 handoff` in the same clone built and checked both revisions' views. Its
 figures equal those of the recording runs r126 to r130 (run record "release
-2.0's layouts signed off"), whose layouts are the same byte for byte.
+2.0's layouts signed off"), whose layouts are the same byte for byte. Built again
+on a new machine from a fresh clone, the same command passed again with the
+same figures, and so did `make handoff` (runs r136 to r140, run record
+"release 2.0 rebuilt on a new machine").
 
 The previous release is 1.3, commit `f9c8002` (doc/release.rst): release
 1.2 with ECO 1 edited into the routed bank and tops. It is built again from
