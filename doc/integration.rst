@@ -35,9 +35,9 @@ The south edge stays at y = 0 and the west edge at x = 0 in both revisions.
 The outlines are release 2.0's, and the derivation of every outline is in
 Floorplan, Outline sizing.
 
-Every figure below comes from release 1.0's clean ``make signoff`` run, r71 to
-r75, on release 1.0's outlines (324.0 x 201.69 um in rev A), unless it names
-another run. Later releases' figures are in the release notes.
+Every figure below comes from release 2.0's layouts, in the clean ``make
+signoff`` run r136 to r140, whose figures equal those of the release run r131
+to r135.
 
 Views
 -----
@@ -139,62 +139,62 @@ Top level
      - ``link_*``
      - 520
      - M4 and M6
-     - y = 161.58 to 191.305
+     - y = 157.74 to 187.714
      - from ``link_req_in_credit`` to ``link_rsp_out_valid``, the even places
        of the sorted list on M4 and the odd places on M6
    * - north
      - ``core0_*``
      - 195
      - M7
-     - x = 2.0 to 160.0
+     - x = 3.816 to 155.68, between the top's M7 strap pairs
      - from ``core0_req_addr[0]`` to ``core0_rsp_valid``
    * - north
      - ``core1_*``
      - 195
      - M7
-     - x = 164.0 to 322.0
+     - x = 159.68 to 313.36, between the top's M7 strap pairs
      - from ``core1_req_addr[0]`` to ``core1_rsp_valid``
    * - south
      - ``clk_core``, ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``
      - 4
      - M7
-     - x = 159.0 to 165.0
+     - x = 154.68 to 160.68
      - as listed
    * - south
      - scan chains 15:0
      - 32
      - M7
-     - x = 32.88 to 44.88, under ``u_bank0``
+     - x = 31.8 to 43.8, under ``u_bank0``
      - chain order
    * - south
      - scan chains 31:16
      - 32
      - M7
-     - x = 114.96 to 126.96, under ``u_bank1``
+     - x = 111.72 to 123.72, under ``u_bank1``
      - chain order
    * - south
      - scan chains 47:32
      - 32
      - M7
-     - x = 197.04 to 209.04, under ``u_bank2``
+     - x = 191.64 to 203.64, under ``u_bank2``
      - chain order
    * - south
      - scan chains 63:48
      - 32
      - M7
-     - x = 279.12 to 291.12, under ``u_bank3``
+     - x = 271.56 to 283.56, under ``u_bank3``
      - chain order
    * - south
      - scan chains 89:64
      - 52
      - M7
-     - x = 146.0 to 158.0 and 166.0 to 178.0, beside the clocks
+     - x = 141.68 to 153.68 and 161.68 to 173.68, beside the clocks
      - chain order, chains 64 to 76 west of the clocks and 77 to 89 east
    * - south
      - ``ahb_*``, ``irq``, ``scan_en``, ``test_mode``
      - 109
      - M7
-     - x = 2.0 to 322.0, 1 um clear of the spans above
+     - x = 2.0 to 313.36, 1 um clear of the spans above
      - from ``ahb_haddr[0]`` to ``test_mode``
    * - east
      - none
@@ -212,7 +212,7 @@ x positions and order and move down with the edge by 3.78 um in rev B. The
 rev B pin comparison (``make check-revb_pins``) holds the two revisions to these
 rules on the routed tops, from their DEF and their LEF abstracts, and shows
 that both tops place the same bank GDS at the same coordinates. It passed in the
-release run (r74, r75): 520 west, 293 south and no east pins in place, 390
+release run (r139, r140): 520 west, 293 south and no east pins in place, 390
 north pins in order.
 
 Partitions
@@ -240,25 +240,25 @@ positions hold for both revisions.
      - south
      - ``scan_in*``, ``scan_out*``
      - M5
-     - x = 32.88 to 44.88
+     - x = 31.8 to 43.8
      - chosen by the pin placer
    * - ``nmt_msg_engine``
      - west
      - ``link_*``
      - M4 and M6
-     - y = 0.3 to 30.025 (161.58 to 191.305 in the tile)
+     - y = 0.3 to 30.274 (157.74 to 187.714 in the tile)
      - as at the top
    * - ``nmt_msg_engine``
      - south
      - ``net_req_*``, ``net_rsp_*``, ``out_req_*``
      - M5
-     - x = 94.72 to 194.72
+     - x = 90.4 to 190.4
      - chosen by the pin placer
    * - ``nmt_msg_engine``
      - south
-     - ``scan_in*``, ``scan_out*``
+     - ``scan_in*``, ``scan_out*``, ``rst_core_n``, ``rst_core_async_n``
      - M5
-     - x = 128.72 to 160.72
+     - x = 124.4 to 156.4
      - chosen by the pin placer
    * - ``nmt_msg_engine``
      - south
@@ -266,6 +266,9 @@ positions hold for both revisions.
      - M5
      - x = 16.2 to 204.66
      - chosen by the pin placer
+
+No engine pin is placed under the top's M5 strap pairs, which run up to the
+engine's south edge.
 
 Clock arrival
 -------------
@@ -290,52 +293,51 @@ listed only for reference.
      - Skew at the registers, SS (ps)
      - Run
    * - ``gunwale_nmt`` rev A, ``clk_core``
-     - 384.6
-     - 218.5
-     - 22.2
-     - r74
+     - 385.3
+     - 233.0
+     - 36.9
+     - r139
    * - ``gunwale_nmt`` rev A, ``clk_fabric``
-     - 145.4
-     - 89.7
+     - 141.4
+     - 90.3
      -
-     - r74
+     - r139
    * - ``gunwale_nmt`` rev B, ``clk_core``
-     - 350.1
-     - 200.1
-     - 21.9
-     - r75
+     - 355.0
+     - 209.4
+     - 39.5
+     - r140
    * - ``gunwale_nmt`` rev B, ``clk_fabric``
-     - 141.1
-     - 92.7
+     - 144.5
+     - 93.0
      -
-     - r75
+     - r140
    * - ``nmt_bank``, ``clk_core``
-     - 167.2
-     -
-     - 10.4
-     - r71
+     - 186.3
+     - 109.6
+     - 28.7
+     - r136
    * - ``nmt_msg_engine`` rev A, ``clk_core``
-     - 226.0
-     -
-     - 41.2
-     - r72
+     - 222.6
+     - 129.2
+     - 39.2
+     - r137
    * - ``nmt_msg_engine`` rev B, ``clk_core``
-     - 236.1
-     -
-     - 36.8
-     - r73
+     - 194.8
+     - 113.0
+     - 31.0
+     - r138
 
-The SS arrival of ``clk_core`` and the skews are sign-off's figures. The FF
-arrivals and the SS arrival of ``clk_fabric`` are the means over the top's own
-registers that the flat timing check takes as its reference, on the layouts of
-the same run.
+The arrivals and skews are sign-off's figures. At each top, the arrivals agree
+within 0.1 ps with the means over the top's own registers that the flat timing
+check takes as its reference.
 
 The block was closed with a setup uncertainty of 27 ps on ``clk_core`` and
 75 ps on ``clk_fabric``, and a hold uncertainty of 8 ps, the specification's.
 The clocks at the pins must stay within them.
 
 The figures are in functional mode. Sign-off's skew at the top's port
-registers is 10.0 ps in rev A and 10.1 ps in rev B.
+registers is 18.0 ps in rev A and 19.1 ps in rev B.
 
 Port budgets
 ------------
@@ -516,27 +518,27 @@ pins, and 1.0% inside each partition.
      - Run
    * - ``gunwale_nmt`` rev A
      - 2.0%
-     - 1.13%
-     - r74
+     - 0.89%
+     - r139
    * - ``gunwale_nmt`` rev B
      - 2.0%
-     - 1.13%
-     - r75
+     - 1.86%
+     - r140
    * - ``nmt_bank``
      - 1.0%
-     - 0.34%
-     - r71
+     - 0.25%
+     - r136
    * - ``nmt_msg_engine`` rev A
      - 1.0%
-     - 0.40%
-     - r72
+     - 0.43%
+     - r137
    * - ``nmt_msg_engine`` rev B
      - 1.0%
-     - 0.65%
-     - r73
+     - 0.51%
+     - r138
 
-The drop through the top into the engine, the worst path, is 1.53% in rev A and
-1.78% in rev B (``make check-ir_share``), within the 3%.
+The drop through the top into the engine, the worst path, is 1.33% in rev A and
+2.38% in rev B (``make check-ir_share``), within the 3%.
 
 Sign-off states the drop as a share of 0.7 V. Its analysis of the top held every
 M9 strap at the supply over its whole length, so it assumed no bump pitch. The
