@@ -93,4 +93,9 @@ five layouts::
 
 The clock arrivals, skews, drops and pin spans of the integration notes were
 taken from these runs and their hand-off views, since the notes had kept
-release 1.0's. The pictures were not drawn again.
+release 1.0's. The layout pictures of the five merged GDS files and the tops' congestion
+maps were drawn again from these runs (``make gds-picture-LEVEL-REV``,
+``congestion-gunwale_nmt-REV``, ``run-pictures``). Each equals the committed
+picture pixel for pixel (``compare -metric AE`` gave 0 differing pixels), so
+the files under ``runs/pictures/`` show these layouts, and they were not
+committed again.
