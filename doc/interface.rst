@@ -320,7 +320,8 @@ the header in bits 127:64 and a 64-bit payload in bits 63:0.
    * - 102
      - Size
    * - 101:88
-     - Local offset at the owner (``addr[13:0]``)
+     - Local offset at the owner, ``addr[13:0]`` as the core gave it, with
+       the bits that the operation ignores
    * - 87
      - Error (responses)
    * - 86:64
@@ -336,12 +337,13 @@ the header in bits 127:64 and a 64-bit payload in bits 63:0.
    * - Load, store, line read, add, minimum, maximum, swap, OR, AND
      - request
      - 1
-     - Store data or operand (``req_data``)
+     - ``req_data``, all 64 bits, also for a 32-bit operation
    * - Compare-and-swap (32 or 64 bits)
      - request
      - 2
-     - Head: compare value. Second flit: swap value in bits 63:0, bits 127:64 zero.
-   * - Response to a line read
+     - Head: the compare value. Second flit: the swap value in bits 63:0,
+       bits 127:64 zero. For 32 bits each value is zero-extended.
+   * - Response to a line read, with or without its error bit
      - response
      - 3
      - Head payload 0. Second flit: words 0 and 1 (word 0 in bits 63:0). Third flit: words 2 and 3.
@@ -351,17 +353,17 @@ the header in bits 127:64 and a 64-bit payload in bits 63:0.
      - Response data as at a core port
 
 In a response, the destination is the requester's tile, the source is the owner
-and the source port, tag, operation and size are the request's. Flits of one
-packet are sent on consecutive credits and never interleaved with another packet
-on that network. Routing is dimension-ordered, so the flits of one network
-between two tiles arrive in order. A 32-bit compare-and-swap sends its swap
-value in the second flit too.
+and the source port, tag, operation and size are the request's. The source tile
+is the ``OWNER_MAP`` value in force when the block builds the packet. Flits of
+one packet are sent on consecutive credits and never interleaved with another
+packet on that network. Routing is dimension-ordered, so the flits of one
+network between two tiles arrive in order.
 
-A response whose port and tag are not outstanding at the block, a flit that is
-not a valid head where a head is expected, or a request with a reserved
-operation is handled as follows: an unexpected response is dropped with its
-further flits and counted in ``DROPPED``, and never decrements a fence count; a
-request with a reserved operation is answered with one error flit.
+A response whose port and tag are not outstanding at the block is dropped with
+its further flits and counted in ``DROPPED``, and never decrements a fence
+count. Every flit where a head is expected is taken as a head, and the
+destination of an inbound request is not checked. A request with operation 10
+or 13 to 15 is answered with one error flit.
 
 AHB-Lite
 --------

@@ -124,14 +124,6 @@ Readings of the specification
 Where the interface specification allows more than one reading, the bench
 accepts each of them and checks the rest exactly.
 
-* The head payload of a request packet for a 32-bit operation carries
-  ``req_data[31:0]`` (the compare value of a compare-and-swap) in bits 31:0, and
-  bits 63:32 may be ``req_data[63:32]`` or 0. A load or line read may carry
-  ``req_data`` or 0.
-* The second flit of a 32-bit compare-and-swap carries the swap value
-  zero-extended, as the request data of the partition interfaces does.
-* The offset field of a request packet may carry the address bits that the
-  operation ignores, or zeros in their place.
 * The size field of a line read's request packet is not checked.
 * A write to ``FENCE_STATUS`` or to a counter may end with OKAY or ERROR and
   changes nothing.
