@@ -179,11 +179,12 @@ Operations
      -
      - One beat of 0 with ``rsp_error`` high. Memory is unchanged.
 
-Addresses are naturally aligned. The low two address bits are ignored for a
-32-bit access, the low three for a 64-bit access and the low five for a line
-read. A 32-bit access uses the half of the 64-bit word that ``req_addr[2]``
-selects (0 for bits 31:0). A 32-bit result is returned in ``rsp_data[31:0]`` with
-bits 63:32 zero, and a 32-bit operand is taken from ``req_data[31:0]``.
+Address bits that a request does not use are ignored: the low two for 32 bits,
+the low three for 64 bits, the low five for a line read, the bits of
+``addr[39:14]`` outside the owner field, and the whole address of a fence. A
+32-bit access uses the half of the 64-bit word that ``req_addr[2]`` selects (0
+for bits 31:0). A 32-bit result is returned in ``rsp_data[31:0]`` with bits 63:32
+zero, and a 32-bit operand is taken from ``req_data[31:0]``.
 
 A 32-bit compare-and-swap is one transfer: ``req_data[31:0]`` is the compare value
 and ``req_data[63:32]`` the swap value. A 64-bit compare-and-swap is the one
@@ -208,7 +209,8 @@ row is ``addr[13:7]``. The owner tile's coordinates are the 6-bit field
 ``addr[L+5:L]``, with x in the low 3 bits and y in the high 3 bits. L is
 ``14 + OWNER_MAP.FIELD_POS``, and field bits above bit 39 read as 0. A request is
 local when the field equals ``OWNER_MAP.OWN_Y`` and ``OWNER_MAP.OWN_X``, and
-remote otherwise. Fences are neither: they go to the message engine.
+remote otherwise. Fences are neither: they go to the message engine. A request
+with a reserved operation is local whatever its owner field.
 
 A remote request is sent to the owner tile as a packet, served there as a
 network request, and its response packet is returned to the port as beats of
@@ -458,7 +460,8 @@ learns of the core reset through a two-stage synchronizer.
      - RO
      - core
      - 0
-     - Requests delivered to the bank
+     - Requests delivered to the bank, of every operation and source, reserved
+       operations and fences included
    * - 0x30
      - ``REMOTE_SENT``
      - RO

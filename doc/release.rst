@@ -121,8 +121,7 @@ top. The rev B top's drop is 1.86% of its 2.0% share. The idle share rose to
 idle figure is 4.18 mW against release 1.3's 4.21 mW. The bank's mutant that
 drops a store gate's reset term survives the locked benches and is caught by
 the four-state reset check. The limits of 1.3 (typical-only register file
-views, the other surviving mutants, no bump map, reserved ops from the network
-in ``BANK_REQUESTS``) stand.
+views, the other surviving mutants, no bump map) stand.
 
 Release 1.3
 -----------

@@ -575,11 +575,6 @@ differ only in the lane function, so the model's checks of ownership, order and
 deadlock cover them as they stand. The lane function itself is left to the
 benches.
 
-Open points of the specification: a reserved op with a remote address is
-answered by the local bank and counted in ``BANK_REQUESTS``, as in release 1.2,
-and whether a reserved op from the network counts in ``BANK_REQUESTS`` is not
-stated and not checked.
-
 Running
 -------
 
