@@ -379,24 +379,26 @@ A transfer is selected when ``hsel``, ``htrans[1]`` and ``hready`` are high. Onl
 32-bit transfers (``hsize`` = 2) to the registers below are served; any other
 selected transfer ends with a two-cycle ERROR response. ``haddr[7:0]`` selects
 the register and the upper bits are ignored. A write to a read-only register
-completes with OKAY and changes nothing. ``hreadyout`` is high while
-``rst_fabric_n`` is low. An address phase that is selected after the pin rises
-but while the internal fabric reset is still low is kept, and its data phase is
-stalled until the reset ends and then served.
+completes with OKAY and changes nothing. An access to ``IRQ_STATUS`` or
+``IRQ_ENABLE`` has one wait state, and a write takes effect at the first
+``clk_fabric`` edge after the one that takes its address phase. ``hreadyout`` is
+high while ``rst_fabric_n`` is low. An address phase that is selected after the
+pin rises but while the internal fabric reset is still low is kept, and its
+data phase is stalled until the reset ends and then served.
 
 Registers that the core logic uses live in ``clk_core``. An access to them
 crosses with a request-acknowledge handshake and stalls the data phase for up to
 8 fabric cycles. It is performed at one rising edge of ``clk_core``, no earlier
-than the third after the first ``clk_fabric`` edge of its data phase, and a write
-takes effect there, before the data phase ends.
+than the third after the first ``clk_fabric`` edge after the one that takes its
+address phase, and a write takes effect there, before the data phase ends.
 
 An access that a core reset meets still ends within 8 fabric cycles of its
 address phase. Its outcome depends on when ``rst_core_n`` falls or rises:
 
 * If the pin is low at the address phase, or falls before the third rising
-  edge of ``clk_core`` after the first ``clk_fabric`` edge of the data phase, the
-  access ends with ERROR. A write so ended is not performed, during the reset
-  or after it.
+  edge of ``clk_core`` after the first ``clk_fabric`` edge after the one that
+  takes its address phase, the access ends with ERROR. A write so ended is not
+  performed, during the reset or after it.
 * If the pin falls later, the access may already have been performed, and it
   ends with OKAY or ERROR. A read that ends with OKAY returns the value from
   before the reset. A write that was performed is cleared by the reset with the
@@ -436,25 +438,28 @@ learns of the core reset through a two-stage synchronizer.
      - RO
      - core
      - 0
-     - 8:0 remote requests outstanding on core port 0, 24:16 on core port 1
+     - 8:0 remote requests outstanding on core port 0, 24:16 on core port 1,
+       others 0
    * - 0x0C
      - ``IRQ_STATUS``
      - RW1C
      - fabric
      - 0
-     - 0 inbound request queue, 1 inbound response queue, 2 outbound request queue, 3 dropped responses
+     - 0 inbound request queue, 1 inbound response queue, 2 outbound request
+       queue, 3 dropped responses, others 0
    * - 0x10
      - ``IRQ_ENABLE``
      - RW
      - fabric
      - 0
-     - 3:0, one bit per status bit
+     - 3:0, one bit per status bit, others 0
    * - 0x14
      - ``SNAPSHOT``
      - WO
      - core
      -
-     - Writing copies every counter into the counter registers at one cycle. Bit 0 written as 1 also clears the counters after the copy.
+     - Writing copies every counter into the counter registers. Bit 0 written
+       as 1 also clears the counters after the copy.
    * - 0x20 to 0x2C
      - ``BANK_REQUESTS0`` to ``3``
      - RO
@@ -501,6 +506,11 @@ learns of the core reset through a two-stage synchronizer.
 
 Counters are 32 bits and wrap. The counter registers read the last snapshot,
 which a core reset clears. A read of ``SNAPSHOT`` returns 0.
+
+``FLITS_IN``, ``FLITS_OUT``, ``REMOTE_SENT`` and ``REMOTE_SERVED`` count a flit
+or packet at most two rising edges after the edge at which it crosses its link
+port. ``SNAPSHOT`` copies the live counts as they stand after the edge at which
+the write is performed.
 
 A status bit of ``IRQ_STATUS`` is set in every fabric cycle in which its
 condition, synchronized from ``clk_core``, is true: the queue's occupancy is at
