@@ -211,9 +211,8 @@ Review of the changes
        still in reset and misses them, so the link runs short of credits for
        good.
      - high
-     - The block returns its credits 32 cycles after its internal reset
-       rises, the two releases differ by at most 8 cycles, and the router
-       returns its own no earlier than 8 cycles after its release.
+     - Both ends wait before their first credit, and the two releases differ
+       by at most 8 cycles (interface specification, Router links).
      - * ``make model`` (protocol-short-credit-wait)
        * Top bench ``+test=reset_core`` (router released 8 cycles after and
          before the block) and ``+test=reset_idle`` (exactly 64 credits per

@@ -452,14 +452,14 @@ cycles of each other, in either order.
    * - Side
      - After its own release
    * - Block
-     - Outbound credit counts are 0. 32 cycles after its internal reset rises
-       it returns 64 credits on ``link_req_in_credit`` and on
-       ``link_rsp_in_credit``, one per cycle.
+     - Outbound credit counts are 0. It returns 64 credits on
+       ``link_req_in_credit`` and on ``link_rsp_in_credit``, starting at the
+       edge that the interface specification gives (Router links).
    * - Router port
      - Returns its own buffer depth as credits on ``link_req_out_credit`` and
-       ``link_rsp_out_credit``, no earlier than 8 cycles after its own
-       release. The buffer of each network holds 3 to 127 flits, and at least
-       4 for one flit per cycle.
+       ``link_rsp_out_credit``, starting no earlier than the interface
+       specification allows (Router links). The buffer of each network holds
+       3 to 127 flits, and at least 4 for one flit per cycle.
 
 With these waits every credit pulse reaches a side that is out of reset, with
 24 cycles to spare on the block's side. A credit returned earlier can meet the

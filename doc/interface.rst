@@ -284,15 +284,21 @@ There are two links, one per virtual network: ``link_req_`` (requests) and
      - One pulse per buffer entry freed by the block for this network
 
 Credits count 128-bit flits. The block sends a flit only while it holds a
-credit for that network, and the router does the same. After a core reset the
+credit for that network, and the router does the same. The router's buffer for
+each network must hold at least 3 flits and at most 127. One flit per cycle on
+a link needs a router buffer at least as deep as the credit round trip, which is
+4 cycles at the block's side.
+
+The router's port facing the tile is reset with the block's core reset, and the
+two releases may differ by at most 8 ``clk_core`` cycles. After a core reset the
 block's outbound credit counts are zero. The block's inbound queues each hold 64
-flits, and 32 cycles after its internal core reset rises the block returns 64
-credits on each ``in_credit``, one per cycle. The router must do the same with its
-own buffer depth, and must return its credits no earlier than the release skew
-below. The router's buffer for each network must hold at least 3 flits and at
-most 127. One flit per cycle on a link needs a router buffer at least as deep
-as the credit round trip, which is 4 cycles at the block's side. The router's port facing the tile is reset with the block's core reset,
-and the two releases may differ by at most 8 ``clk_core`` cycles.
+flits, and the block returns 64 credits on each ``in_credit``, one per cycle. The
+block's first credit pulse is sampled at the 33rd rising edge after the one at
+which its internal core reset rises. The router must return its own buffer depth
+as credits in the same way, and its first credit pulse is sampled no earlier
+than the ninth rising edge after the one at which its own reset is released. A
+pulse sampled at or before the edge at which the block's internal reset rises
+is lost.
 
 Packets
 ~~~~~~~

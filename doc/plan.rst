@@ -133,12 +133,11 @@ in progress at the reset may or may not be applied).
        banks, engine with its credits, tag tables and fence state, and the
        registers ``OWNER_MAP``, ``THRESHOLDS``, counters and snapshot.
        Requests and responses inside the block are lost. The router's port
-       facing the tile is reset with the block (integration notes). After the
-       release the outbound credit counts are zero, and 32 cycles after the
-       internal reset rises the engine returns 64 credits on each inbound
-       network, one per cycle. The fabric domain keeps running. An AHB-Lite
-       access to a core register during the reset ends with ERROR within 8
-       fabric cycles and writes nothing.
+       facing the tile is reset with the block (integration notes), and the
+       link credits restart as the interface specification states (Router
+       links). The fabric domain keeps running. An AHB-Lite access to a core
+       register during the reset ends with ERROR within 8 fabric cycles and
+       writes nothing.
    * - Fabric reset
      - Clears ``IRQ_STATUS``, ``IRQ_ENABLE`` and the AHB-Lite slave. The core
        domain keeps running and keeps every register. A write whose data
@@ -428,9 +427,8 @@ decided from them:
    * - Engine returns credits one cycle after its release
      - A credit pulse reaches the router port while that is still in reset,
        and the credit is lost for good.
-     - The engine waits 32 cycles, the releases differ by at most 8, and the
-       router returns its credits no earlier than 8 cycles after its own
-       release.
+     - Both ends wait before their first credit and the releases differ by
+       at most 8 cycles (interface specification, Router links).
    * - Core reset with remote traffic in flight
      - A compare-and-swap cut after its head flit leaves the owner parsing
        the next packet's head as its swap flit. A stale response matches a
@@ -901,9 +899,10 @@ Sizes and margins
      - 256 tags per port, so 9 bits
      - none needed
    * - Credit start after a core reset
-     - 32 cycles after the internal reset rises, against a release skew of at
-       most 8 cycles
-     - 24 cycles
+     - the block's first credit at the 33rd edge after its release
+       (interface specification, Router links), against the 9th, the first
+       edge at which a router port released 8 cycles later counts a credit
+     - 24 edges
    * - Root gate hold
      - 4 cycles after each delivery, then ``busy`` (a register) holds it
      - ``busy`` covers the response FIFO, so the hold only bridges the bank's
