@@ -188,8 +188,8 @@ Review of the changes
        and younger remote requests accepted behind it keep the count up for
        ever.
      - high
-     - After accepting a fence, the port stage accepts nothing until the
-       fence's answer is delivered.
+     - After accepting a fence, the port stage stalls (interface
+       specification, Ordering).
      - * ``make model`` (protocol-no-fence-stall)
        * Top bench ``+test=registers`` (a fence not answered while answers
          are held), ``+test=ordering`` and ``+test=protocol_cases`` (a remote

@@ -233,9 +233,10 @@ Ordering
   applied at up to one per cycle, in arrival order at the bank.
 - A fence on a port is answered once every remote request that the port
   accepted before the fence has been acknowledged. After accepting a fence the
-  port accepts no further request until the fence's response has been
-  delivered. Local requests are not waited for. The fence's response follows
-  every response of the port's earlier remote requests.
+  port takes no request at or before the edge at which the fence's beat
+  transfers. A fence can wait for an earlier local request of the port to be
+  passed to its bank, but not for that request's response. The fence's response
+  follows every response of the port's earlier remote requests.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -103,7 +103,7 @@ module, and the top does not override it.
    * - ``rsp_valid``, ``rsp_ready``
      - out, in
      - 1
-     - Response handshake. ``rsp_valid`` and the fields come from the response FIFO's head registers. ``rsp_ready`` comes from the response crossbar's arbiter, and may depend combinationally on the valid and source of every bank and on the targets' registered space.
+     - Response handshake. ``rsp_valid`` and the fields come from the response FIFO's head registers, and are held until the beat is taken. ``rsp_ready`` comes from the response crossbar's arbiter, and may depend combinationally on the valid and source of every bank and on the targets' registered space.
    * - ``rsp_data``
      - out
      - 128

@@ -171,9 +171,8 @@ and the compare value in bits 63:0. Reserved operations are treated as local
 and go to bank ``addr[6:5]``, which answers one error beat. Fences and remote
 requests go to the engine.
 
-After the stage accepts a fence it accepts nothing until the fence's response
-beat has been delivered on ``rsp``. This stall keeps the fence's count from
-rising behind it.
+The stall after a fence (interface specification, Ordering) keeps the fence's
+count from rising behind it.
 
 Request crossbar
 ~~~~~~~~~~~~~~~~
@@ -339,8 +338,10 @@ Latency and throughput
    * - Flits on each link channel, each way
      - one per cycle
      - top ``flit_rate_pct``
-   * - Load at a core port, idle bank, transfer to response offered
-     - 9 cycles
+   * - Load at a core port, idle bank
+     - the response beat can transfer at the ninth rising edge of ``clk_core``
+       after the request's transfer edge (``rsp_valid`` is high after the
+       eighth)
      - top ``load_latency_cycles``
    * - A request to an idle (gated) bank against one to a busy bank with the
        same backlog
@@ -417,8 +418,8 @@ decided from them:
      - Decision
    * - No stall after a fence
      - A fence's count rises while it waits, so the fence can wait for ever.
-     - The port stage accepts nothing after a fence until its answer is
-       delivered.
+     - The port stage stalls after a fence (interface specification,
+       Ordering).
    * - Count falls when a response packet arrives
      - The fence's answer overtakes an earlier response still in the port's
        buffer.

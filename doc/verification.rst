@@ -325,8 +325,9 @@ Figures
        idle power.
    * - ``load_latency_cycles``
      - ordering
-     - Cycles from a load's transfer at a core port to its response offered,
-       to an idle bank with no contention.
+     - Rising edges from a load's transfer at a core port to the transfer of
+       its response beat, with ``rsp_ready`` high, to an idle bank with no
+       contention.
    * - ``cycles``
      - every run
      - ``clk_core`` cycles of the run.
