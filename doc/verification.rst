@@ -576,6 +576,49 @@ differ only in the lane function, so the model's checks of ownership, order and
 deadlock cover them as they stand. The lane function itself is left to the
 benches.
 
+Fabric reset across the register slave
+---------------------------------------
+
+``nmt_fabric_reset_tb`` (``tb/top/``) holds ``nmt_ahb_slave`` and ``nmt_core_regs``
+alone to the rule of the interface specification, section Reset of one domain,
+that a fabric reset leaves the core registers as if the access it cuts had been
+performed with its own offset, write bit and data, or not at all. The fabric
+reset is asserted asynchronously, and the laid-out net reaches the slave's
+registers at different times, which an RTL simulation of one slave cannot
+show. The bench therefore runs two copies of the slave on the same clock and
+inputs. The synchronized reset of the early copy falls first, and that of the
+late copy falls at the same time or 50 ps later, and rises with the same skew.
+The request to the core registers and the bus responses come from the late
+copy, and each held bit (``core_addr``, ``core_write``, ``core_wdata``) from the
+copy that the run names. The bench reads only what the core registers drive
+and what the registers read back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Access cut by the reset
+   * - a
+     - A ``THRESHOLDS`` write of 0x00001F77 that follows an ``OWNER_MAP`` write of
+       0x00000321, with ``THRESHOLDS`` at 0x40302010 before it.
+   * - b
+     - A read of ``REMOTE_SENT`` that follows a ``SNAPSHOT`` write with bit 0 set,
+       taken after five remote-sent events, with two more events between the
+       snapshot and the read.
+
+Each case runs with the held bits all early, all late and mixed
+(``core_addr[2]`` early, the rest late), with a skew of 0 and 50 ps, and with the
+early fall at ten times from 2.4 ns before the first data-phase edge to 9.975 ns
+after it (120 runs). Five of those times lie 25 ps before an edge, so that the
+50 ps skew puts the edge between the two arrivals. Before the cut, both domains
+are reset, the counters and ``IRQ_STATUS`` bit 0 are set by events and
+``IRQ_ENABLE`` is 0xF. The first read is taken in the first cycle after the
+internal reset rises. ``OWNER_MAP`` must read 0x00000321 and its outputs must
+keep that value from its write on, ``THRESHOLDS`` must read 0x40302010 (or
+0x00001F77 in case a), ``FENCE_STATUS`` the pending counts, ``IRQ_STATUS`` and
+``IRQ_ENABLE`` 0 and every counter its snapshot. A ``SNAPSHOT`` write without
+clear must then give the counts since the first snapshot.
+
 Running
 -------
 
@@ -583,4 +626,7 @@ Running
 run, with one log each in ``build/tb_top/``. Each run takes under a second of
 RTL simulation, except ``register_cases`` at about 1.2 s. ``make tb-top-four-state`` runs ``reset_idle``, ``reset_core`` and
 ``directed`` in the four-state simulator named in ``tools/``, where the checks
-for unknown values act, and fails on any failed assertion.
+for unknown values act, and fails on any failed assertion. ``make
+tb-fabric-reset`` runs the fabric reset bench in the same simulator in under a
+second, and passes only when the run exits with 0 and its last line is ``BENCH
+PASS``. CI runs it as a step of its own.
