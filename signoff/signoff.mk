@@ -60,6 +60,7 @@ check-model:
 CI_OUT := build/ci
 CI_STEPS := \
 	check-model: \
+	tb-fabric-reset: \
 	signoff-bench-nmt_bank: \
 	signoff-bench-nmt_msg_engine: \
 	signoff-bench-gunwale_nmt: \

@@ -31,3 +31,23 @@ tb-top: $(TB_TOP_SIM) tests/cases/top_directed.hex
 tests/cases/top_directed.hex: model/gunwale_model.py model/top_cases.py
 	python3 model/test_gunwale_model.py
 	python3 model/top_cases.py $@
+
+# the register slave and core registers alone, with a fabric reset that cuts a core-register access
+# and reaches the slave's registers at different times
+TB_FABRIC_RESET_BUILD := build/tb_fabric_reset
+TB_FABRIC_RESET_FILES := rtl/common/nmt_pkg.sv rtl/common/nmt_clock_gate.sv rtl/common/nmt_sync2.sv \
+	rtl/top/nmt_ahb_slave.sv rtl/top/nmt_core_regs.sv tb/models/icg_asap7.v tb/top/nmt_fabric_reset_tb.sv
+TB_FABRIC_RESET_RUN = $(subst {top},nmt_fabric_reset_tb,$(subst {files},$(abspath $(TB_FABRIC_RESET_BUILD))/files.f,$(CHECK_SIM_RUN)))
+
+.PHONY: tb-fabric-reset
+tb-fabric-reset:
+	@mkdir -p $(TB_FABRIC_RESET_BUILD)
+	@printf '%s\n' $(abspath $(TB_FABRIC_RESET_FILES)) > $(TB_FABRIC_RESET_BUILD)/files.f
+	@log=$(TB_FABRIC_RESET_BUILD)/simulation.log; \
+	( cd $(TB_FABRIC_RESET_BUILD) && $(TB_FABRIC_RESET_RUN) ) > $$log 2>&1; status=$$?; \
+	grep -E '^(ERROR|BENCH)|FAIL$$|cases,' $$log; \
+	last=$$(tail -n 1 $$log); \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+	  echo "tb-fabric-reset FAIL: exit status $$status, last line '$$last', see $$log"; exit 1; \
+	fi; \
+	echo "tb-fabric-reset passed, see $$log"
