@@ -146,8 +146,17 @@ module nmt_ahb_slave (
     endcase
   end
 
+  // The request, the state and the held fields take the reset from one register. The pin asserts
+  // rst_n asynchronously and the net reaches its loads at different times, so at the asserting edge
+  // the request could rise over held fields that kept the previous access.
+  logic run_n;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    run_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!run_n) begin
       state <= STATE_IDLE;
       core_req <= 1'b0;
     end else begin
@@ -158,7 +167,7 @@ module nmt_ahb_slave (
 
   // held for clk_core while the request is up, without reset so that a fabric reset cannot change a write in flight
   always_ff @(posedge clk) begin
-    if (start && rst_n) begin
+    if (start && run_n) begin
       core_addr <= phase_addr;
       core_write <= phase_write;
       core_wdata <= ahb_hwdata;
