@@ -386,15 +386,21 @@ check_flat_targets = $(foreach target,$(call check_top_targets,flat_timing,$1),$
 check-flat_timing: $(call check_flat_targets)
 $(foreach eco,$(ECOS),$(eval check-flat_timing-$(eco): $(call check_flat_targets,$(eco))))
 
-# a path from the top's flop through twelve inverters in the partition, at a clock it cannot meet
+# a path from the top's flop through twelve inverters in the partition, at a clock it cannot meet, and
+# the same path with the partition's flop clocked late, which misses hold
 check-flat_timing-case:
 	@mkdir -p $(CHECKS_BUILD)/cases/flat_timing; log=$(CHECKS_BUILD)/cases/flat_timing.log; case=tests/cases/checks_flat_timing; \
 	if ( $(call check_flat_run,slow,$(CHECKS_BUILD)/cases/flat_timing,$(call check_libs,SS,LVT),$$case/design.v,flat_case, \
 	    $$case/flat_case.sdc,ideal,none,$$case/top.spef,flat_case_part $$case/part.spef) ) > $$log 2>&1; then \
 	  cat $$log; echo "flat_timing.tcl passed a crossing path that misses its clock"; exit 1; fi; \
-	grep -q "^u_part *in .*top_flop/QN -> u_part/part_flop/D" $$log && grep -q "FLAT TIMING FAIL at slow" $$log \
+	grep -q "^u_part *in .*top_flop/QN -> u_part/part_flop/D" $$log && grep -q "FLAT TIMING FAIL at slow on setup," $$log \
 	  || { cat $$log; exit 1; }; \
-	echo "flat_timing.tcl failed tests/cases/checks_flat_timing on the path into the partition, as it must"
+	if ( $(call check_flat_run,slow,$(CHECKS_BUILD)/cases/flat_timing,$(call check_libs,SS,LVT),$$case/design.v,flat_case, \
+	    $$case/flat_hold_case.sdc,ideal,none,$$case/top.spef,flat_case_part $$case/part.spef) ) > $$log 2>&1; then \
+	  cat $$log; echo "flat_timing.tcl passed a crossing path that misses hold at the slow corner"; exit 1; fi; \
+	grep -q "FLAT TIMING FAIL at slow on hold," $$log || { cat $$log; exit 1; }; \
+	echo "flat_timing.tcl failed tests/cases/checks_flat_timing on setup and, with the partition's clock late, on hold" \
+	  "at the slow corner, as it must"
 
 # idle power against the workload's: the top bench's workload run on the netlists, its windows' pins dumped,
 # and each window's power on the same netlists and parasitics. The SRAMs' views are typical-only, so

@@ -163,18 +163,18 @@ puts "worst crossing hold path: [lindex $worst_hold 1] -> [lindex $worst_hold 2]
 if {$unconstrained > 0} {
   puts "flat timing: $unconstrained partition sides have no constrained crossing path"
 }
-# setup is judged at the slow corner and hold at the fast one
-set judged {}
+# setup is judged at the slow corner, hold at both
 if {$corner eq "slow"} {
-  lappend judged setup [lindex $worst_setup 0]
+  set judged [list setup [lindex $worst_setup 0] hold [lindex $worst_hold 0]]
 } elseif {$corner eq "fast"} {
-  lappend judged hold [lindex $worst_hold 0]
+  set judged [list hold [lindex $worst_hold 0]]
 } else {
   error "flat timing: corner $corner is neither slow nor fast"
 }
 puts "judged at $corner: $judged"
-if {[lindex $judged 1] < 0} {
-  puts "FLAT TIMING FAIL at $corner, [file tail $out]"
+set missed [dict keys [dict filter $judged value -*]]
+if {[llength $missed] > 0} {
+  puts "FLAT TIMING FAIL at $corner on [join $missed { and }], [file tail $out]"
   flush stdout
   exit 1
 }

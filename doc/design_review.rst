@@ -300,7 +300,7 @@ they had been through sign-off. Each finding was fixed at its cause.
        (-41.8 ps).
      - medium
      - It runs on the routed levels with sign-off's parasitics, setup at SS
-       and hold at FF, and its port budgets count from the mean arrival at
+       and hold at SS and FF, and its port budgets count from the mean arrival at
        the top's own registers, as in the top's sign-off (case F1 below for
        the budgets).
      - ``make check-flat_timing``, Closure of both revisions

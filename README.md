@@ -85,7 +85,7 @@ signed off"). Estimates are marked.
 | One request per cycle per bank | 100% | | 100% per source | benches |
 | One flit per cycle each way per network | | | 100% | top bench |
 | Idle power at most 15% of the workload's, and at most release 1.3's in mW | | | 14.0%, 4.18 mW / 14.1%, 4.18 mW (4.38 / 4.21 mW), estimate | `make check-idle_power` |
-| Flat timing across the hierarchy, setup at SS, hold at FF | | | +42.3 ps, +14.3 ps / +47.8 ps, +12.0 ps | `make check-flat_timing` |
+| Flat timing across the hierarchy, setup at SS, hold at SS and FF | | | +42.3 ps, +14.3 ps / +47.8 ps, +12.0 ps | `make check-flat_timing` |
 | Rev B pins: kept edges unchanged, north order kept, same bank GDS | | | pass | `make check-revb_pins` |
 | Stage report of each routed layout | pass | pass / pass | pass / pass | `make check-report_stage` |
 | Outline (die area limit) | 8,777.2 um2 (9,420) | 8,255.2 um2 (8,350) | 62,412.9 um2 (66,000) | whole sign-off runs |
