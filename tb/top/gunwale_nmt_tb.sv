@@ -222,6 +222,9 @@ module gunwale_nmt_tb;
   int           credit_seen [2];
   longint       credit_first [2];
   int           remote_pending;
+  int           flits_sent [2];
+  int           credits_given [2];
+  bit           net_expect_reads;
 
   // measurement windows
   bit     window_on;
@@ -232,6 +235,8 @@ module gunwale_nmt_tb;
   longint window_idle [2];
   longint window_stall [2];
   longint window_starved [2];
+  longint window_answers [2];
+  longint window_unoffered [2];
   int     window_ops [16];
   int     window_cas_hits;
   bit     small_operands;
@@ -705,6 +710,8 @@ module gunwale_nmt_tb;
     logic [63:0] swap;
     logic [5:0]  source;
     logic [13:0] offset;
+    bit           has_expect;
+    logic [255:0] expect_data;
 
     choice = net_profile;
     total = choice.w_load + choice.w_store + choice.w_line + choice.w_atomic + choice.w_cas32 + choice.w_cas64 + choice.w_reserved;
@@ -737,7 +744,41 @@ module gunwale_nmt_tb;
     if (!size)
       swap[63:32] = 0;
     source = net_tiles[$urandom_range(0, net_tiles.size() - 1)];
-    void'(send_network(source, 1'($urandom), -1, op, size, offset, payload, swap, 0, '0, is_reserved(op)));
+    has_expect = 0;
+    expect_data = '0;
+    if (net_expect_reads) begin
+      has_expect = settled_read(op, size, offset, expect_data);
+      if (!has_expect)
+        fail($sformatf("bench: network op %0d to offset %h reads no settled value", op, offset));
+    end
+    void'(send_network(source, 1'($urandom), -1, op, size, offset, payload, swap, has_expect, expect_data, is_reserved(op)));
+  endfunction
+
+  // answer data of a load or line read whose words are known and have no write pending
+  function automatic bit settled_read(input logic [3:0] op, input logic size, input logic [13:0] offset,
+                                      output logic [255:0] data);
+    int          word;
+    logic [63:0] new_value;
+    logic [63:0] response;
+    data = '0;
+    if (op != OP_LOAD && op != OP_LINE)
+      return 0;
+    for (int k = 0; k < ((op == OP_LINE) ? 4 : 1); k++) begin
+      word = (op == OP_LINE) ? int'({offset[13:5], 2'(k)}) : int'(offset[13:3]);
+      if (wvals[word].size() != 1 || wvals[word][0].known != 2'b11)
+        return 0;
+      for (int s = 0; s < 3; s++)
+        foreach (wops[word*4+s][j])
+          if (wops[word*4+s][j].op != OP_LOAD && wops[word*4+s][j].op != OP_LINE)
+            return 0;
+      if (op == OP_LINE)
+        data[64*k +: 64] = wvals[word][0].value;
+      else begin
+        execute(wvals[word][0].value, op, size, offset[2], 64'd0, 64'd0, new_value, response);
+        data[63:0] = response;
+      end
+    end
+    return 1;
   endfunction
 
   // an answer for a port and tag that are not outstanding
@@ -1190,8 +1231,10 @@ module gunwale_nmt_tb;
         word_response(SOURCE_NETWORK, record.offset[13:3], record.serial, head[63:0], when);
     end
     if (record.has_expect && (data != record.expect_data || head[HDR_ERROR] != record.expect_error))
-      fail($sformatf("response to tile %h tag %0d op %0d: data %h error %0d, reference model gives %h error %0d", dest,
+      fail($sformatf("response to tile %h tag %0d op %0d: data %h error %0d, expected %h error %0d", dest,
                      tag, op, data, head[HDR_ERROR], record.expect_data, record.expect_error));
+    if (window_on)
+      window_answers[record.op == OP_LINE]++;
     live_count[5]++;
     nets.delete(key);
     net_outstanding--;
@@ -1213,7 +1256,17 @@ module gunwale_nmt_tb;
       router_credit_start[n] = -1;
       next_out_credit[n] = 0;
       next_in_valid[n] = 0;
+      flits_sent[n] = 0;
+      credits_given[n] = 0;
     end
+  endfunction
+
+  // the head of another answer that is still awaited
+  function automatic bit awaited_head(input logic [127:0] flit);
+    int key;
+    key = net_key(flit_dest(flit), flit[HDR_PORT], flit[HDR_TAG +: 8]);
+    return nets.exists(key) && nets[key].injected && flit_source(flit) == own_tile() && flit[HDR_OP +: 4] == nets[key].op &&
+           flit[HDR_OFFSET +: 14] == 0 && flit[86:64] == 0;
   endfunction
 
   function automatic void drain_flit(input int network, input logic [127:0] flit, input longint when);
@@ -1225,6 +1278,9 @@ module gunwale_nmt_tb;
       needed = request_flits(assembly[network][0][HDR_OP +: 4]);
     else
       needed = response_flits(assembly[network][0][HDR_OP +: 4]);
+    if (network == 1 && assembly[1].size() > 1 && awaited_head(flit))
+      fail($sformatf("line answer to tile %h tag %0d: its flit %0d is the head of the answer to tag %0d", flit_dest(assembly[1][0]),
+                     assembly[1][0][HDR_TAG +: 8], assembly[1].size(), flit[HDR_TAG +: 8]));
     if (assembly[network].size() < needed)
       return;
     if (network == 0)
@@ -1314,6 +1370,8 @@ module gunwale_nmt_tb;
         flit_injected(n);
 
       // flit from the block
+      if (out_valid[n] && !router_in_reset)
+        flits_sent[n]++;
       if (out_valid[n]) begin
         if (router_in_reset)
           fail($sformatf("link %0d: flit sent while the router port is in reset", n));
@@ -1330,8 +1388,10 @@ module gunwale_nmt_tb;
       end
 
       // credit given to the block at this edge
-      if (out_credit[n])
+      if (out_credit[n]) begin
         router_avail[n]++;
+        credits_given[n]++;
+      end
 
       if (router_in_reset) begin
         next_out_credit[n] = 0;
@@ -1364,6 +1424,8 @@ module gunwale_nmt_tb;
       end
       if (window_on && injecting[n] && dut_avail[n] == 0)
         window_starved[n]++;
+      if (window_on && !injecting[n])
+        window_unoffered[n]++;
       if (injecting[n] && dut_avail[n] > 0 && !percent(inject_gap_pct[n])) begin
         next_in_valid[n] = 1;
         next_in_flit[n] = injection[n].flits[128*injection_flit[n] +: 128];
@@ -2133,6 +2195,7 @@ module gunwale_nmt_tb;
     net_profile = mixed_profile();
     net_generate_on = 0;
     net_max_outstanding = 24;
+    net_expect_reads = 0;
     for (int n = 0; n < 2; n++) begin
       router_depth[n] = 8;
       drain_pct[n] = 100;
@@ -2177,6 +2240,8 @@ module gunwale_nmt_tb;
       window_idle[i] = 0;
       window_stall[i] = 0;
       window_starved[i] = 0;
+      window_answers[i] = 0;
+      window_unoffered[i] = 0;
     end
     for (int i = 0; i < 16; i++)
       window_ops[i] = 0;
