@@ -4,7 +4,7 @@ TB_TOP_SIM := $(TB_TOP_BUILD)/obj/gunwale_nmt_tb
 TB_TOP_RTL = $(shell python3 flow/design.py gunwale_nmt files) tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v tb/models/icg_asap7.v
 TB_TOP_FILES := tb/top/nmt_tb_pkg.sv tb/top/gunwale_nmt_tb.sv
 TB_TOP_DEPS := $(TB_TOP_FILES) tb/top/gunwale_nmt_tb_tests.svh tb/top/gunwale_nmt_tb_cases.svh
-TB_TOP_RUNS := workload random,seed=1 random,seed=2 random,seed=3 directed reset_core reset_domains registers ordering reset_idle protocol_cases register_cases reset_edges
+TB_TOP_RUNS := workload random,seed=1 random,seed=2 random,seed=3 directed reset_core reset_domains registers ordering reset_idle protocol_cases register_cases reset_edges link_credits
 TB_TOP_PERIOD := 0.909
 
 $(TB_TOP_SIM): $(TB_TOP_DEPS) tb/top/bench.mk $$(TB_TOP_RTL)

@@ -231,6 +231,7 @@
     for (int p = 0; p < 2; p++)
       fence_behind_responses(p);
     reset_cuts_packet();
+    link_credit_cases(120);
   endtask
 
   // core reset entering a core-register access

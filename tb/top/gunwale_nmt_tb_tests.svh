@@ -1345,6 +1345,108 @@
     check_links_idle();
   endtask
 
+  // response link credits after a core reset with the router port
+
+  function automatic profile_t read_stream(input int line_weight);
+    profile_t choice;
+    choice = '{w_load: 2, w_store: 0, w_line: line_weight, w_atomic: 0, w_cas32: 0, w_cas64: 0, w_fence: 0, w_reserved: 0,
+               remote_pct: 0, bank_mask: 15, hot_pct: 0, size64_pct: 50, gap_pct: 0};
+    return choice;
+  endfunction
+
+  // router port released skew cycles after the block, with a response buffer of depth flits
+  task automatic restart_router_port(input int depth, input int skew);
+    drain(3000);
+    reset_assert(core_ns * 0.37);
+    router_depth[1] = depth;
+    reset_release(14, skew);
+    // a write in the first 8 fabric cycles after the release may land or not, which the register model leaves open
+    wait_fabric(10);
+    program_owner(3'd3, 3'd5, 5'd2);
+  endtask
+
+  // router holding every flit and returning no credit
+  task automatic held_router_buffer(input int depth, input int skew, input bit lines);
+    int waited;
+    int waiting;
+    restart_router_port(depth, skew);
+    drain_pct[1] = 0;
+    net_profile = read_stream(lines ? 1 : 0);
+    net_expect_reads = 1;
+    net_max_outstanding = depth + 16;
+    net_generate_on = 1;
+    waited = 0;
+    while ((credits_given[1] < depth || flits_sent[1] < depth) && waited < 600) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_core(60);
+    net_generate_on = 0;
+
+    // answer flits inside the block, behind the held buffer
+    waiting = -router_buffer[1].size();
+    foreach (nets[key])
+      if (nets[key].injected)
+        waiting += response_flits(nets[key].op);
+    $display("- response link, router buffer of %0d held, %0s answers: %0d flits sent against %0d credits, %0d answer flits waiting",
+             depth, lines ? "line and single-flit" : "single-flit", flits_sent[1], credits_given[1], waiting);
+    if (credits_given[1] != depth)
+      fail($sformatf("bench: the router port returned %0d credits for a buffer of %0d", credits_given[1], depth));
+    if (waiting <= 0)
+      fail($sformatf("bench: no answer waits behind the held buffer of %0d", depth));
+    if (flits_sent[1] != depth)
+      fail($sformatf("response link: %0d flits sent against %0d credits from a router buffer of %0d that returns none",
+                     flits_sent[1], credits_given[1], depth));
+
+    drain_pct[1] = 100;
+    drain(4000);
+    net_expect_reads = 0;
+  endtask
+
+  // answers always waiting, each flit's credit back in the next cycle
+  task automatic response_link_rate(input int depth, input int window, input bit lines);
+    restart_router_port(depth, 0);
+    net_profile = read_stream(lines ? 1 : 0);
+    net_expect_reads = 1;
+    net_max_outstanding = 256;
+    net_generate_on = 1;
+    wait_core(150);
+    open_window();
+    wait_core(window);
+    close_window();
+    $display("- response link, router buffer of %0d: %0d flits in %0d cycles, %0d line and %0d single-flit answers, requests held back in %0d cycles",
+             depth, window_flits[2], window_cycles, window_answers[1], window_answers[0], window_starved[0]);
+    if (window_answers[0] == 0 || (lines && window_answers[1] == 0))
+      fail("bench: the window lacks the answers it was set up for");
+    if (window_unoffered[0] != 0)
+      fail($sformatf("bench: no network request offered in %0d cycles of the window", window_unoffered[0]));
+    if (window_flits[2] != window_cycles)
+      fail($sformatf("response link with a router buffer of %0d carries %0d flits in %0d cycles, expected one per cycle",
+                     depth, window_flits[2], window_cycles));
+    drain(4000);
+    net_expect_reads = 0;
+  endtask
+
+  task automatic link_credit_cases(input int window);
+    held_router_buffer(3, 8, 0);
+    held_router_buffer(127, -8, 0);
+    held_router_buffer(4, 0, 0);
+    held_router_buffer(3, 0, 1);
+    held_router_buffer(127, 8, 1);
+    held_router_buffer(4, -8, 1);
+    response_link_rate(4, window, 0);
+    response_link_rate(4, window, 1);
+    check_links_idle();
+    net_profile = mixed_profile();
+    net_max_outstanding = 24;
+  endtask
+
+  task automatic test_link_credits();
+    max_cycles = 20000;
+    start_common(3, 8);
+    link_credit_cases(400);
+  endtask
+
   task automatic run_test();
     int seed;
     seed = 1;
@@ -1361,6 +1463,7 @@
       "reset_edges":   test_reset_edges();
       "protocol_cases": test_protocol_cases();
       "register_cases": test_register_cases();
+      "link_credits":  test_link_credits();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     drain(2000);
