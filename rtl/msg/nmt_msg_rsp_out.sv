@@ -35,15 +35,15 @@ module nmt_msg_rsp_out
   logic                flit_clk;
   logic                out_valid;
   logic                hold_valid;
+  logic                hold_valid_next;
+  logic                hold_send;
   logic [BEAT_W-1:0]   hold;
-  logic                hold_load;
   logic                hold_clk;
   logic                expect_second;
   logic                expect_second_next;
   logic                credit_in;
   logic [CREDIT_W-1:0] credits;
-  logic [1:0]          reserve;
-  logic [1:0]          reserve_next;
+  logic                reserve;
   logic [CREDIT_W-1:0] credits_total;
   logic                ready_next;
 
@@ -67,10 +67,12 @@ module nmt_msg_rsp_out
     head_flit[63:0] = net_rsp_op == OP_LINE ? 64'd0 : net_rsp_data[63:0];
   end
 
-  // a line read's first beat waits one cycle in the hold register behind its head flit
-  assign flit_load = hold_valid || accept;
-  assign flit_next = hold_valid ? hold : (expect_second ? net_rsp_data : head_flit);
-  assign hold_load = line_start || (second_beat && hold_valid);
+  // a line read's first beat waits in the hold register behind its head flit, and no beat is taken
+  // while it waits, so the second beat goes straight to the link register
+  assign hold_send = hold_valid && credits_total != '0;
+  assign flit_load = hold_send || accept;
+  assign flit_next = hold_send ? hold : (expect_second ? net_rsp_data : head_flit);
+  assign hold_valid_next = line_start || (hold_valid && !hold_send);
   assign expect_second_next = line_start || (expect_second && !second_beat);
 
   nmt_clock_gate u_flit_gate (
@@ -82,7 +84,7 @@ module nmt_msg_rsp_out
 
   nmt_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (hold_load || !rst_n),
+    .enable      (line_start || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (hold_clk)
   );
@@ -95,37 +97,19 @@ module nmt_msg_rsp_out
     hold <= net_rsp_data;
   end
 
-  // credits are taken when a beat is accepted, two for the head and first data flit of a line,
-  // and leave the counter a cycle later to keep the late accept out of the adder
-  always_comb begin
-    if (line_start) begin
-      reserve_next = 2'd2;
-    end else if (accept) begin
-      reserve_next = 2'd1;
-    end else begin
-      reserve_next = 2'd0;
-    end
-  end
-
+  // one credit for each flit loaded into the link register; it leaves the counter a cycle later
+  // to keep the late accept out of the adder
   assign credits_total = credits + CREDIT_W'(credit_in) - CREDIT_W'(reserve);
 
-  // ready is a register, so it asks for the largest need of the next beat (two credits, or one
-  // while a line's second beat is due)
-  always_comb begin
-    if (accept) begin
-      ready_next = credits_total > CREDIT_W'(2) && !(expect_second && hold_valid);
-    end else if (expect_second) begin
-      ready_next = credits_total != '0;
-    end else begin
-      ready_next = credits_total > CREDIT_W'(1);
-    end
-  end
+  // ready is a register, so it asks for a credit that is still free once this cycle's flit has
+  // taken its own, and for an empty hold register
+  assign ready_next = !hold_valid_next && credits_total > CREDIT_W'(flit_load);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_in <= 1'b0;
       credits <= '0;
-      reserve <= 2'd0;
+      reserve <= 1'b0;
       out_valid <= 1'b0;
       hold_valid <= 1'b0;
       expect_second <= 1'b0;
@@ -134,9 +118,9 @@ module nmt_msg_rsp_out
     end else begin
       credit_in <= link_out_credit;
       credits <= credits_total;
-      reserve <= reserve_next;
+      reserve <= flit_load;
       out_valid <= flit_load;
-      hold_valid <= hold_load;
+      hold_valid <= hold_valid_next;
       expect_second <= expect_second_next;
       net_rsp_ready <= ready_next;
       evt_served <= first_beat;
@@ -146,7 +130,8 @@ module nmt_msg_rsp_out
   assign link_out_valid = out_valid && rst_async_n;
   assign evt_flit = out_valid;
 
-  hold_only_for_second : assert property (@(posedge clk) disable iff (!rst_n) (hold_valid && accept) |-> expect_second);
+  no_beat_while_held : assert property (@(posedge clk) disable iff (!rst_n) hold_valid |-> !accept);
+  flit_on_credit : assert property (@(posedge clk) disable iff (!rst_n) flit_load |-> credits_total != '0);
   credit_no_wrap : assert property (@(posedge clk) disable iff (!rst_n) credit_in |-> credits != '1);
 
 endmodule
