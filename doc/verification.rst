@@ -268,8 +268,21 @@ from the project root with ``+period_ns=0.909`` added.
        rises the fence's beat must follow both. Then a core reset cuts a
        compare-and-swap after its head flit, the block holding one request
        credit, and the router model must report that packet alone. A line
-       read with the same tag is then served from the same word.
+       read with the same tag is then served from the same word. The run ends
+       with the cases of ``link_credits`` in 120-cycle windows.
      - R7, second review case 2
+   * - ``+test=link_credits``
+     - The response link's credits after a core reset with the router port,
+       answers to network loads and line reads always waiting. With the router
+       holding every flit, buffers of 3, 127 and 4 flits must take exactly
+       that many flits and no more, with single-flit answers and then with
+       line answers mixed in. With a buffer of 4 whose credit returns in the
+       cycle after each flit, the link must carry a flit in every cycle of a
+       400-cycle window, first with single-flit answers, then mixed, each
+       answer checked against its request and the flits of a line answer
+       consecutive. Not in sign-off's list, which holds twelve runs, so
+       ``protocol_cases`` repeats it.
+     -
    * - ``+test=register_cases``
      - ``ATOMICS`` carried past bit 15 by three atomics per cycle (core 0,
        core 1 and the network to their own banks), then read against the
