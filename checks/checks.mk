@@ -310,8 +310,10 @@ check-channels-case:
 	grep -q "FAULT u_head is a channel_head, which no abstract gives" $$log || { cat $$log; exit 1; }; \
 	echo "channels.py failed tests/cases/checks_channels on the wide channel and the missing abstract, as it must"
 
-# IR drop shares from each level's whole sign-off run, each report held to the layout that the checks see
-check_ir_level = $(call check_run_name,$1,$2,$3)=$(call check_signoff_run,$1,$2,$3)/report.json
+# IR drop shares from each level's drop run (every SRAM at 2 mW more than in the workload, at SS),
+# each report held to the layout that the checks see
+check_drop_run = $(CHECK_SIGNOFF_RUNS)/drop-$(call check_name,$1,$2,$3)
+check_ir_level = $(call check_run_name,$1,$2,$3)=$(call check_drop_run,$1,$2,$3)/report.json
 check_ir_run = $(CHECK_PY) checks/ir_share.py --top $(call check_ir_level,gunwale_nmt,$1,$2) \
 	--partition $(call check_ir_level,nmt_bank,$1,$2) --partition $(call check_ir_level,nmt_msg_engine,$1,$2) \
 	$(foreach level,$(CHECK_LEVELS),--layout $(call check_run_name,$(level),$1,$2)=$(call check_results,$(level),$1,$2)/6_final.def)

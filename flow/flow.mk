@@ -259,13 +259,47 @@ $(foreach step,$(SIGNOFF_STEPS),signoff-step-$(step)): signoff-step-%: layout-st
 signoff-step-gunwale_nmt-base: signoff-step-nmt_bank-base signoff-step-nmt_msg_engine-base | signoff-step-nmt_msg_engine-revb
 signoff-step-gunwale_nmt-revb: signoff-step-nmt_bank-base signoff-step-nmt_msg_engine-revb | signoff-step-nmt_msg_engine-base
 
-signoff-steps: $(foreach step,$(SIGNOFF_STEPS),signoff-step-$(step))
+# The static drop of each layout with every SRAM drawing 2 mW more than in the workload, at SS
+# (signoff/LEVEL_drop.toml): power and ir alone, in a folder of its own. A top's run takes its
+# partitions' power from their drop runs, through a configuration that flow/drop_config.py writes.
+# These runs take no SIGNOFF_FLAGS, since a recorded figure would replace the whole run's workload
+# power.
+drop_step_rev = $(lastword $(subst -, ,$1))
+drop_step_config = $(if $(filter gunwale_nmt-%,$1),$(SIGNOFF_RUNS)/drop-$1.toml,signoff/$(firstword $(subst -, ,$1))_drop.toml)
+drop_step_run = signoff run $(call drop_step_config,$1) \
+	$(if $(filter nmt_bank-%,$1),,-D variant=$(call drop_step_rev,$1)) \
+	$(if $(filter gunwale_nmt-%,$1),-D bank_signoff=$(SIGNOFF_RUNS)/drop-nmt_bank-base \
+	  -D engine_signoff=$(SIGNOFF_RUNS)/drop-nmt_msg_engine-$(call drop_step_rev,$1)) \
+	--only power,ir -j $(SIGNOFF_CORES) --out $(SIGNOFF_RUNS)/drop-$1
+drop_step_top_config = python3 flow/drop_config.py --include signoff/gunwale_nmt_drop.toml \
+	--macro nmt_bank=$(SIGNOFF_RUNS)/drop-nmt_bank-base/report.json \
+	--macro nmt_msg_engine=$(SIGNOFF_RUNS)/drop-nmt_msg_engine-$(call drop_step_rev,$1)/report.json \
+	--out $(SIGNOFF_RUNS)/drop-$1.toml
+
+.PHONY: $(foreach step,$(LAYOUT_STEPS),drop-step-$(step))
+$(foreach step,$(LAYOUT_STEPS),drop-step-$(step)): drop-step-%: layout-step-%
+	@mkdir -p $(SIGNOFF_RUNS); $(call step_clock,drop $* start)
+	@rm -rf $(SIGNOFF_RUNS)/drop-$* && : > $(SIGNOFF_RUNS)/drop-$*.log; \
+	  $(if $(filter gunwale_nmt-%,$*),$(call drop_step_top_config,$*) >> $(SIGNOFF_RUNS)/drop-$*.log 2>&1 && )\
+	  $(call drop_step_run,$*) >> $(SIGNOFF_RUNS)/drop-$*.log 2>&1; \
+	  tail -n 1 $(SIGNOFF_RUNS)/drop-$*.log > $(SIGNOFF_RUNS)/drop-$*.verdict; \
+	  echo "$* drop: $$(cat $(SIGNOFF_RUNS)/drop-$*.verdict)"
+	@$(call step_clock,drop $* end)
+
+drop-step-gunwale_nmt-base: drop-step-nmt_bank-base drop-step-nmt_msg_engine-base
+drop-step-gunwale_nmt-revb: drop-step-nmt_bank-base drop-step-nmt_msg_engine-revb
+
+# a drop run passes when sign-off ran both of its checks and passed them
+drop_passed = python3 -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
+	sys.exit(not all(checks.get(name, {}).get("status") == "pass" for name in ("power", "ir")))'
+
+signoff-steps: $(foreach step,$(SIGNOFF_STEPS),signoff-step-$(step)) $(foreach step,$(LAYOUT_STEPS),drop-step-$(step))
 
 # make layout, any open ECO's layouts, every whole sign-off run, then the project's own checks on the routed
 # layouts; every verdict and each step's time is printed, and the target fails unless all pass
 .PHONY: signoff
 signoff:
-	@mkdir -p $(STEP_LOGS) $(SIGNOFF_RUNS); rm -f $(STEP_LOGS)/times.csv $(SIGNOFF_RUNS)/layout-*.verdict; \
+	@mkdir -p $(STEP_LOGS) $(SIGNOFF_RUNS); rm -f $(STEP_LOGS)/times.csv $(SIGNOFF_RUNS)/layout-*.verdict $(SIGNOFF_RUNS)/drop-*.verdict; \
 	$(call step_clock,make signoff start)
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-steps; echo "layouts and sign-off runs ended with status $$?"
 	@$(call step_clock,checks start); $(MAKE) --no-print-directory checks > $(STEP_LOGS)/checks.log 2>&1; \
@@ -279,6 +313,10 @@ signoff-verdict:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "$$step: $$(cat $(SIGNOFF_RUNS)/layout-$$step.verdict 2>/dev/null)"; \
 	  grep -q "^SIGNOFF PASS " $(SIGNOFF_RUNS)/layout-$$step.verdict 2>/dev/null || failed="$$failed $$step"; \
+	done; \
+	for step in $(LAYOUT_STEPS); do \
+	  echo "$$step drop: $$(cat $(SIGNOFF_RUNS)/drop-$$step.verdict 2>/dev/null)"; \
+	  $(drop_passed) $(SIGNOFF_RUNS)/drop-$$step/report.json 2>/dev/null || failed="$$failed drop-$$step"; \
 	done; \
 	echo "checks: status $$(cat $(STEP_LOGS)/checks.status 2>/dev/null)"; \
 	test "$$(cat $(STEP_LOGS)/checks.status 2>/dev/null)" = 0 || failed="$$failed checks"; \
