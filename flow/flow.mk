@@ -27,6 +27,14 @@ FLOW_CORES := 4
 ORFS_PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
+# the scripts and settings that the flow runs at each level, besides the plan's own files
+LAYOUT_SCRIPTS_COMMON := flow/common/config.mk flow/post_floorplan.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+	flow/cts_pre.tcl flow/cts_post.tcl flow/floorplan_util.tcl tools/pnr_settings.tcl tools/repair_options.tcl
+LAYOUT_SCRIPTS_nmt_bank := $(LAYOUT_SCRIPTS_COMMON) flow/nmt_bank/config.mk flow/pdn_partition.tcl
+LAYOUT_SCRIPTS_nmt_msg_engine := $(LAYOUT_SCRIPTS_COMMON) flow/nmt_msg_engine/config.mk flow/pdn_partition.tcl
+LAYOUT_SCRIPTS_gunwale_nmt := $(LAYOUT_SCRIPTS_COMMON) flow/gunwale_nmt/config.mk flow/pdn_top.tcl \
+	flow/cts_balance.tcl flow/final_top.tcl
+
 run_dir = $(FLOW_BUILD)/$1
 results_dir = $(FLOW_BUILD)/$1/results/asap7/$1/$2
 plan_dir = $(FLOW_BUILD)/$1/plan-$2
@@ -56,10 +64,10 @@ $(call plan_dir,$1,$2)/plan.json: flow/floorplan.py flow/floorplan.toml $(foreac
 
 plan-$1-$2: $(call plan_dir,$1,$2)/plan.json
 
-# a new netlist, constraint or plan restarts the layout at its first stage; the generator
-# rewrites only the plan files whose text changes
+# a new netlist, constraint, plan or layout script restarts the layout at its first stage; the
+# generator rewrites only the plan files whose text changes
 $(call results_dir,$1,$2)/1_2_yosys.v: $(FLOW_BUILD)/$1/synth/netlist.v $(call level_sdc,$1) $(call plan_dir,$1,$2)/plan.json \
-	$(wildcard $(call plan_dir,$1,$2)/*.tcl $(call plan_dir,$1,$2)/floorplan.mk)
+	$(wildcard $(call plan_dir,$1,$2)/*.tcl $(call plan_dir,$1,$2)/floorplan.mk) $(LAYOUT_SCRIPTS_$1)
 	@mkdir -p $$(@D)
 	cp $(FLOW_BUILD)/$1/synth/netlist.v $$@
 	cp $(call level_sdc,$1) $(call results_dir,$1,$2)/1_2_yosys.sdc
