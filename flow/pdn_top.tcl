@@ -14,12 +14,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 over the whole tile, then M8 and M9, which carry only supply; the north pins keep clear of
-# the M7 pairs as flow/floorplan.toml gives them
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-# Ten M8 pairs at 21.0 um fit under the north edge of both revisions; at 21.6 um the northmost
-# pair fell off the rev B tile and 19 um of the engine hung on M7 alone.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+# the M7 pairs as flow/floorplan.toml gives them. Sign-off's drop analysis draws a partition's
+# current at the point of each of its M6 pins nearest its centre, so the straps are dense enough
+# for the engine's whole current to reach that point within the top's share. Signals use about
+# 6% of M7.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
+# M8 pairs at 10.5 um from 2.0 um fit under the north edge of both revisions; 2.0 um is M8's and
+# M9's widest strap.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.5 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
