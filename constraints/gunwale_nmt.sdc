@@ -144,9 +144,9 @@ set_input_delay -clock clk_fabric 0 [get_ports rst_fabric_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 
-# rst_fabric_n holds hreadyout high and irq low while the whole fabric, bus master included, is in reset.
-# Their 1.3 ns budget exceeds the bound above, so these two paths are left untimed on purpose.
-set_false_path -from [get_ports rst_fabric_n] -to [get_ports {ahb_hreadyout irq}]
+# rst_fabric_n holds hreadyout high and hresp and irq low while the whole fabric, bus master included, is in
+# reset. Their 1.3 ns budget exceeds the bound above, so these three paths are left untimed on purpose.
+set_false_path -from [get_ports rst_fabric_n] -to [get_ports {ahb_hreadyout ahb_hresp irq}]
 
 # clk_core and clk_fabric are asynchronous. Every path between them ends on a two-flop synchronizer or on data
 # that a synchronized handshake holds still, so each is bounded to one core period instead of timed.

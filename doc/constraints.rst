@@ -244,8 +244,8 @@ them.
      - ``set_max_delay 900 -ignore_clock_latency`` from ``rst_core_n`` and ``rst_fabric_n``, with ``set_false_path -hold`` and an input delay of 0
      - The resets are asserted asynchronously. Each reaches its reset synchronizer (and through its clear arc the synchronous resets behind it), and ``rst_core_n`` forces the core ports' ready and valid low and reaches the engine's ``rst_core_async_n``. The bound is the specification's longest.
    * - gunwale_nmt
-     - ``set_false_path`` from ``rst_fabric_n`` to ``ahb_hreadyout`` and ``irq``
-     - The fabric reset forces ``hreadyout`` high and ``irq`` low while the whole fabric, bus master included, is in reset. The 1300 ps output budget exceeds the 900 ps bound, so these two paths alone are left untimed.
+     - ``set_false_path`` from ``rst_fabric_n`` to ``ahb_hreadyout``, ``ahb_hresp`` and ``irq``
+     - The fabric reset forces ``hreadyout`` high and ``hresp`` and ``irq`` low while the whole fabric, bus master included, is in reset. The 1300 ps output budget exceeds the 900 ps bound, so these three paths alone are left untimed.
    * - gunwale_nmt
      - ``set_max_delay 900 -ignore_clock_latency`` between ``clk_core`` and ``clk_fabric`` both ways, with ``set_false_path -hold``
      - The clocks are asynchronous. Every path between them ends on a two-flop synchronizer or on data that the register handshake holds still, so it is bounded to one core period.

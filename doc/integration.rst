@@ -417,7 +417,7 @@ Each domain alone
 From the fall of a reset pin until its internal reset rises, every ready,
 valid and credit output of that domain is low, so no transfer is accepted or
 offered. The one exception is ``ahb_hreadyout``, which is high while
-``rst_fabric_n`` is low, and ``irq`` is low.
+``rst_fabric_n`` is low, and ``ahb_hresp`` and ``irq`` are low.
 
 .. list-table::
    :header-rows: 1

@@ -285,7 +285,10 @@ There are two links, one per virtual network: ``link_req_`` (requests) and
      - One pulse per buffer entry freed by the block for this network
 
 Credits count 128-bit flits. The block sends a flit only while it holds a
-credit for that network, and the router does the same. The router's buffer for
+credit for that network, and the router does the same. Each flit takes one
+credit, so a router that returns no credit receives exactly as many flits as
+its buffer holds once enough are waiting. The flits of one packet go out on
+consecutive credits, never interleaved with another packet's. The router's buffer for
 each network must hold at least 3 flits and at most 127. One flit per cycle on
 a link needs a router buffer at least as deep as the credit round trip, which is
 4 cycles at the block's side.
@@ -389,7 +392,7 @@ the register and the upper bits are ignored. A write to a read-only register
 completes with OKAY and changes nothing. An access to ``IRQ_STATUS`` or
 ``IRQ_ENABLE`` has one wait state, and a write takes effect at the first
 ``clk_fabric`` edge after the one that takes its address phase. ``hreadyout`` is
-high while ``rst_fabric_n`` is low. An address phase that is selected after the
+high and ``hresp`` low while ``rst_fabric_n`` is low. An address phase that is selected after the
 pin rises but while the internal fabric reset is still low is kept, and its
 data phase is stalled until the reset ends and then served.
 

@@ -685,6 +685,7 @@ module gunwale_nmt
 
   // AHB-Lite slave in clk_fabric
   logic ahb_ready_internal;
+  logic ahb_resp_internal;
   logic irq_internal;
 
   nmt_ahb_slave u_ahb_slave (
@@ -699,7 +700,7 @@ module gunwale_nmt
     .ahb_hready    (ahb_hready),
     .ahb_hreadyout (ahb_ready_internal),
     .ahb_hrdata    (ahb_hrdata),
-    .ahb_hresp     (ahb_hresp),
+    .ahb_hresp     (ahb_resp_internal),
     .irq           (irq_internal),
     .core_req      (reg_req),
     .core_addr     (reg_addr),
@@ -711,8 +712,10 @@ module gunwale_nmt
     .core_irq_cond (irq_cond)
   );
 
-  // hreadyout is high and irq low while the fabric reset pin is low
+  // hreadyout is high, hresp and irq low while the fabric reset pin is low; the slave's state
+  // takes the reset one edge after the synchronizer
   assign ahb_hreadyout = ahb_ready_internal | !rst_fabric_n;
+  assign ahb_hresp = ahb_resp_internal & rst_fabric_n;
   assign irq = irq_internal & rst_fabric_n;
 
   // top chains are stitched after placement
