@@ -131,11 +131,11 @@ Plan review
        per SRAM with both clocks running, and adding the assumed 2 mW on top
        would count it twice.
      - medium
-     - Sign-off's Liberty figure is used with nothing added. The SRAM wrappers
-       gate each port's clock by its enable. The IR shares are checked at the
-       first power run.
-     - ``make check-ir_share`` on the whole sign-off run of each level (not
-       run yet, because no level has had one)
+     - The drop is analysed at SS with each SRAM at its workload power plus
+       2 mW, in runs of their own beside the whole runs, whose power stays the
+       workload's (D3 in Review of release 2.1). The SRAM wrappers gate each
+       port's clock by its enable.
+     - Drop runs of ``make signoff``, ``make check-ir_share``
    * - R11
      - An outline sized from the synthesized count misses the growth from
        hold buffers at the SRAM pins, scan and the tree (8 to 24%), so the bank
@@ -418,7 +418,8 @@ the specification's floorplan and clocking sections.
      - The northmost M8 pair did not fit under the rev B edge (pitch 21.6 um
        from 4.0 um), so 19 um of the engine hung on M7 alone.
      - low
-     - Ten M8 pairs at 21.0 um from 2.0 um, which fit both revisions.
+     - M8 pairs from 2.0 um at a pitch that fits both revisions (10.5 um
+       since release 2.1).
      - Static drop in runs r74 and r75, ``make check-ir_share``
    * - F9
      - The utilization band of 0.5 points was not enforced, the floorplan
@@ -490,9 +491,11 @@ finding was fixed at its cause or answered with its reason.
        shared the thin north channel.
      - medium
      - Rev B's SRAM pairs stand on the north margin with the channel along
-       the pin edge, and its M6 straps are 0.16 um. Overflow 2,115 tracks,
-       setup +37.4 ps. The rest lies over the two western pairs, which every
-       queue's link wires must pass.
+       the pin edge. Overflow 2,115 tracks with M6 straps of 0.16 um, setup
+       +37.4 ps; since release 2.1 the straps are 0.288 um (D3) and the
+       overflow about 2,500 tracks, all cleared by the detailed route. The
+       rest lies over the two western pairs, which every queue's link wires
+       must pass.
      - Run record "the rev B engine's route", runs r79 and r80
    * - V5
      - The closure record showed no path of the signed-off layouts.
@@ -641,3 +644,59 @@ worked through and hold. Each finding has its test or run.
        and the committed file equals what it writes.
      - The cases file's make rule, and a byte comparison in the run record of
        release 2.0's baseline
+
+Review of release 2.1
+---------------------
+
+Release 2.1 mends two design faults and two analyses of release 2.0. The bank
+partition is unchanged. Each finding has its test or run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - D1
+     - With a router buffer of 4 on the response network and each credit
+       returned in the cycle after its flit, ``link_rsp_out`` carried three
+       flits in four cycles, and a router holding its buffer got 3 flits
+       against 4 credits. The engine's ready register asked for two free
+       credits before any beat, for a line answer's head and first data flit.
+     - high
+     - Each flit takes one credit. A line answer's first data flit waits in
+       the hold register until its credit has come, and no beat is taken
+       meanwhile, so the second beat goes straight to the link register.
+     - Top bench ``+test=link_credits`` and the end of
+       ``+test=protocol_cases``
+   * - D2
+     - A fabric reset falling just before the first data-phase edge of a
+       core-register access, and reaching the request 50 ps after the held
+       address, made the core registers perform a mixed access (a
+       ``THRESHOLDS`` write landed in ``OWNER_MAP``, or a clearing
+       ``SNAPSHOT`` was repeated), because the request and the load of the
+       held fields each took the asynchronously asserted reset directly.
+     - high
+     - The slave's request, state and held-field load take the reset from one
+       register. The core registers' ``rdata`` loads on the acknowledge's own
+       set term, so the other direction has no such pattern.
+     - ``make tb-fabric-reset``
+   * - D3
+     - The static drop was analysed on the workload's power at TT, in which
+       each SRAM wrapper clocks its SRAM only on an access (about 0.9 mW a
+       bank SRAM, 0.26 mW an engine SRAM), against the requirements' 2 mW
+       per SRAM at full rate, and as a share of 0.7 V.
+     - high
+     - Drop runs of their own at SS (0.63 V), each SRAM at 2 mW more than its
+       workload share. The top's grid was made denser and the rev B engine's
+       M6 straps wider until every share held (Power grid in the plan).
+     - Drop runs of ``make signoff``, ``make check-ir_share``
+   * - D4
+     - The flat timing check computed the worst SS hold across the partition
+       edges and did not judge it.
+     - medium
+     - Hold is judged at SS and at FF, and the README gives both figures.
+     - ``make check-flat_timing``, and its failing case with the partition's
+       flop clocked late (``make check-flat_timing-case``)

@@ -159,8 +159,9 @@ pairs on the south margin the crossbar pins under the middle and east pairs
 had to climb 28 um on M5 before they could turn, while everything that passed
 a pair shared the thin north channel with them. That left the global route with
 4,517 tracks of overflow. With the channel along the pin edge the same netlist
-used 11% less wire and the overflow fell to 2,324. M6 straps of 0.16 um
-(Power grid) took it to 2,115 (run record "the rev B engine's route").
+used 11% less wire and the overflow fell to 2,324 (run record "the rev B
+engine's route"). The global route keeps about 2,500 tracks of overflow with
+the full 0.288 um M6 straps, and the detailed route clears all of it.
 
 place_macro puts an SRAM's M4 pins on the M4 tracks (0.048 um pitch, 0.012 um
 offset) and moves the macro up to get there. Every pin centre of both SRAMs
@@ -268,19 +269,18 @@ Power grid
 ----------
 
 The partitions route on M1 to M6. Their grid has M1 and M2 rails, M5 straps
-(0.12 um at 5.4 um) and M6 straps (0.288 um at 5.4 um, 0.16 um in the rev B
-engine), and the M6 straps are the supply pins. Over the upright SRAMs M6 is
-the only horizontal layer, so the rev B engine, whose pairs leave the least
-room beside them, takes the narrower strap. The top's M7 straps feed every M6
-strap within 5.4 um, so the narrower strap adds little drop. The SRAMs take the M5 straps on their M4 rails. The top routes
-signals on M1 to M7 and uses M8 and M9 for supply only: M7 straps of 0.544 um at
-10.8 um over the whole tile join the partitions' M6 pins. M8 straps of 1.6 um
-run at 21.0 um, ten pairs that fit under the north edge of both revisions (at
-21.6 um the northmost pair fell off the rev B tile and the north 19 um of the
-engine hung on M7 alone), and M9 straps of 1.6 um run at 21.6 um. The M9 straps are the tile's supply pins, fed from the
-bumps above them. The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um, and
-those from M8 to M9 0.114 um, because the default arrays break the via spacing
-rules.
+(0.12 um at 5.4 um) and M6 straps (0.288 um at 5.4 um), and the M6 straps are
+the supply pins. Over the upright SRAMs M6 is the only horizontal layer. The
+SRAMs take the M5 straps on their M4 rails. The top routes signals on M1 to M7
+and uses M8 and M9 for supply only: M7 straps of 0.544 um at 5.4 um over the
+whole tile join the partitions' M6 pins, M8 straps of 2.0 um run at 10.5 um
+from 2.0 um, pairs that fit under the north edge of both revisions, and M9
+straps of 2.0 um run at 10.8 um. 2.0 um is the widest strap that M8 and M9
+allow. The M9 straps are the tile's supply pins, fed from the bumps above them.
+The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um, and those from M8 to
+M9 0.114 um, because the default arrays break the via spacing rules. The
+pitches are set by the top's static drop into the engine (Power grid in the
+specification).
 
 Clock tree
 ----------
