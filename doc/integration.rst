@@ -32,12 +32,11 @@ Revisions
      - y = 194.13 um, 3.78 um lower
 
 The south edge stays at y = 0 and the west edge at x = 0 in both revisions.
-The outlines are release 2.0's, and the derivation of every outline is in
+The outlines are those of releases 2.0 and 2.1, and the derivation of every outline is in
 Floorplan, Outline sizing.
 
-Every figure below comes from release 2.0's layouts, in the clean ``make
-signoff`` run r136 to r140, whose figures equal those of the release run r131
-to r135.
+Every figure below comes from release 2.1's layouts, in the clean ``make
+signoff`` run r157 to r161 and its drop runs.
 
 Views
 -----
@@ -152,7 +151,7 @@ Top level
      - ``core1_*``
      - 195
      - M7
-     - x = 159.68 to 313.36, between the top's M7 strap pairs
+     - x = 160.416 to 313.36, between the top's M7 strap pairs
      - from ``core1_req_addr[0]`` to ``core1_rsp_valid``
    * - south
      - ``clk_core``, ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``
@@ -212,7 +211,7 @@ x positions and order and move down with the edge by 3.78 um in rev B. The
 rev B pin comparison (``make check-revb_pins``) holds the two revisions to these
 rules on the routed tops, from their DEF and their LEF abstracts, and shows
 that both tops place the same bank GDS at the same coordinates. It passed in the
-release run (r139, r140): 520 west, 293 south and no east pins in place, 390
+clean run (r160, r161): 520 west, 293 south and no east pins in place, 390
 north pins in order.
 
 Partitions
@@ -293,40 +292,40 @@ listed only for reference.
      - Skew at the registers, SS (ps)
      - Run
    * - ``gunwale_nmt`` rev A, ``clk_core``
-     - 385.3
-     - 233.0
-     - 36.9
-     - r139
+     - 382.9
+     - 227.5
+     - 37.1
+     - r160
    * - ``gunwale_nmt`` rev A, ``clk_fabric``
-     - 141.4
-     - 90.3
+     - 142.2
+     - 92.7
      -
-     - r139
+     - r160
    * - ``gunwale_nmt`` rev B, ``clk_core``
-     - 355.0
-     - 209.4
-     - 39.5
-     - r140
+     - 394.6
+     - 232.5
+     - 30.8
+     - r161
    * - ``gunwale_nmt`` rev B, ``clk_fabric``
-     - 144.5
-     - 93.0
+     - 156.3
+     - 97.9
      -
-     - r140
+     - r161
    * - ``nmt_bank``, ``clk_core``
      - 186.3
      - 109.6
      - 28.7
-     - r136
+     - r157
    * - ``nmt_msg_engine`` rev A, ``clk_core``
-     - 222.6
-     - 129.2
-     - 39.2
-     - r137
+     - 225.7
+     - 129.7
+     - 32.3
+     - r158
    * - ``nmt_msg_engine`` rev B, ``clk_core``
-     - 194.8
-     - 113.0
-     - 31.0
-     - r138
+     - 198.3
+     - 117.5
+     - 43.0
+     - r159
 
 The arrivals and skews are sign-off's figures. At each top, the arrivals agree
 within 0.1 ps with the means over the top's own registers that the flat timing
@@ -337,7 +336,7 @@ The block was closed with a setup uncertainty of 27 ps on ``clk_core`` and
 The clocks at the pins must stay within them.
 
 The figures are in functional mode. Sign-off's skew at the top's port
-registers is 18.0 ps in rev A and 19.1 ps in rev B.
+registers is 11.7 ps in rev A and 15.6 ps in rev B.
 
 Port budgets
 ------------
@@ -499,15 +498,18 @@ Power
 -----
 
 The block has one supply, VDD, and its ground, VSS. The top routes signals on
-M1 to M7 and keeps M8 and M9 for supply. M7 straps (0.544 um at 10.8 um) join
-the partitions' M6 supply pins. M8 and M9 straps of 1.6 um run at a pitch of
-21.6 um for each net, VDD and VSS side by side 1.0 um apart. The M9 straps run
-north-south over the whole tile, 15 for each net, and are the tile's supply
-pins. The chip's bumps or its own top metal must land on them.
+M1 to M7 and keeps M8 and M9 for supply. M7 straps (0.544 um at 5.4 um) join
+the partitions' M6 supply pins. M8 straps of 2.0 um run east-west at a pitch of
+10.5 um and M9 straps of 2.0 um north-south at 10.8 um, VDD and VSS side by
+side 1.0 um apart. The M9 straps run over the whole tile, 29 for each net, and
+are the tile's supply pins. The chip's bumps or its own top metal must land on
+them.
 
 The static IR drop limit of 3% per rail is divided between the levels,
 because their drops add: 2.0% in the top, from the M9 straps to the partitions'
-pins, and 1.0% inside each partition.
+pins, and 1.0% inside each partition. The drops below are analysed at SS
+(0.63 V) with each SRAM drawing 2 mW more than its share of the workload, in
+the drop runs that ``make signoff`` makes beside the whole runs.
 
 .. list-table::
    :header-rows: 1
@@ -518,36 +520,37 @@ pins, and 1.0% inside each partition.
      - Run
    * - ``gunwale_nmt`` rev A
      - 2.0%
-     - 0.89%
-     - r139
+     - 1.61% (10.1 mV)
+     - beside r160
    * - ``gunwale_nmt`` rev B
      - 2.0%
-     - 1.86%
-     - r140
+     - 1.92% (12.1 mV)
+     - beside r161
    * - ``nmt_bank``
      - 1.0%
-     - 0.25%
-     - r136
+     - 0.39% (2.4 mV)
+     - beside r157
    * - ``nmt_msg_engine`` rev A
      - 1.0%
-     - 0.43%
-     - r137
+     - 0.59% (3.7 mV)
+     - beside r158
    * - ``nmt_msg_engine`` rev B
      - 1.0%
-     - 0.51%
-     - r138
+     - 0.61% (3.9 mV)
+     - beside r159
 
-The drop through the top into the engine, the worst path, is 1.33% in rev A and
-2.38% in rev B (``make check-ir_share``), within the 3%.
+The drop through the top into the engine, the worst path, is 2.20% in rev A and
+2.53% in rev B (``make check-ir_share``), within the 3%.
 
-Sign-off states the drop as a share of 0.7 V. Its analysis of the top held every
-M9 strap at the supply over its whole length, so it assumed no bump pitch. The
-tile is planned for a bump array at a 40 um pitch in both directions, VDD and
-VSS alternating like a checkerboard from 20 um in from the south-west corner
-(eight columns and five rows, 20 bumps a net, in either revision). That array
-has not been analysed. The top's drop
-must be analysed again with the chip's bump map, and must stay within its 2.0%.
-The drops rest on sign-off's power figure for the register files, so they are
+Sign-off draws each partition's current at the point of each of its supply
+pins nearest its centre, so the top's figure is that of the grid around the
+engine's centre, and the top held every M9 strap at the supply over its whole
+length, so it assumed no bump pitch. The tile is planned for a bump array at a
+40 um pitch in both directions, VDD and VSS alternating like a checkerboard from
+20 um in from the south-west corner (eight columns and five rows, 20 bumps a
+net, in either revision). That array has not been analysed. The top's drop must
+be analysed again with the chip's bump map, and must stay within its 2.0%. The
+drops rest on sign-off's power figure for the register files, so they are
 estimates.
 
 Scan chains

@@ -142,7 +142,10 @@ in progress at the reset may or may not be applied).
      - Clears ``IRQ_STATUS``, ``IRQ_ENABLE`` and the AHB-Lite slave. The core
        domain keeps running and keeps every register. A write whose data
        phase the reset cuts either completes or leaves its register
-       unchanged, because the handshake's held data has no reset. An address
+       unchanged, because the handshake's held data has no reset and the
+       slave's request, its state and the load of the held data take the
+       reset from one register, so that an asserting reset reaches all of
+       them at the same edge. An address
        phase selected while the internal fabric reset is still low is kept in
        registers without reset and served once the reset ends.
 
@@ -705,32 +708,41 @@ Power grid
 ----------
 
 The partitions' grids have M1 and M2 rails, M5 straps (0.12 um at 5.4 um) and
-M6 straps (0.288 um at 5.4 um, 0.16 um in the rev B engine, where M6 is the
-only horizontal layer over the SRAM pairs). The M6 straps are their supply pins, and the
+M6 straps (0.288 um at 5.4 um). The M6 straps are their supply pins, and the
 SRAMs take the M5 straps on their M4 supply rails. The top has M7 straps
-(0.544 um at 10.8 um) over the whole tile, which join the partitions' M6 pins
-through via stacks, and M8 straps (1.6 um at 21.0 um, ten pairs that fit under
-the north edge of both revisions) and M9 straps (1.6 um at 21.6 um) for supply
-alone.
-The M9 straps are the tile's supply pins, fed from a bump array that the
+(0.544 um at 5.4 um) over the whole tile, which join the partitions' M6 pins
+through via stacks, and M8 straps (2.0 um at 10.5 um, pairs that fit under the
+north edge of both revisions) and M9 straps (2.0 um at 10.8 um) for supply
+alone. The M9 straps are the tile's supply pins, fed from a bump array that the
 integration notes assume.
 
 The static IR drop limit of 3% per rail is shared out between the levels,
 because a partition's drop adds to the top's: 1.0% inside each partition and
 2.0% in the top. At the slow corner's 0.63 V these are 6.3 mV and 12.6 mV.
 
-The requirements assume 2 mW per SRAM at full rate. The SRAMs' own Liberty
-energy (1.345 pJ on each edge of ``rclk`` and ``wclk``) gives 4 x 1.345 pJ x
-1.1 GHz = 5.9 mW per SRAM with both ports clocked every cycle, so sign-off's
-figure, which is the higher, is used and nothing is added. Each SRAM wrapper
-gates its read and write clocks by the port's enable, so an SRAM draws clock
-energy only on an access.
+The requirements assume 2 mW per SRAM at full rate. The drop of every level is
+therefore analysed at SS with each SRAM drawing 2 mW more than its share of the
+workload, in a sign-off run of its own (``signoff/LEVEL_drop.toml``, power and
+drop alone), which adds the 2 mW through sign-off's power table. The top's run
+takes each partition's power from that partition's drop run. The workload
+power figures and their goal come from the whole runs, at TT. The SRAMs'
+Liberty energy (1.345 pJ on each edge of ``rclk`` and ``wclk``) would give
+4 x 1.345 pJ x 1.1 GHz = 5.9 mW per SRAM with both ports clocked every cycle,
+but each SRAM wrapper gates its read and write clocks by the port's enable, so
+an SRAM draws clock energy only on an access.
 
-The figures below come from release 2.0's whole runs (r126 to r130) and the
-project's checks that followed them, with release 1.3's tapeout set on the
-same locked workload in parentheses (r109, r112 to r115). Power is
-sign-off's, over the sustained part of the workload run at TT (0.7 V), and
-the drop is a share of 0.7 V. All of them rest on the register files'
+Sign-off's analysis draws each partition's current at one point of each of its
+M6 pins, the point nearest the partition's centre, so the top's figure is set
+by the grid between the M9 straps and the engine's centre. The M7, M8 and M9
+pitches and the rev B engine's M6 width were chosen for that: at M7 10.8 um,
+M8 21.0 um, M9 21.6 um and 0.16 um M6 straps in the rev B engine, the top
+dropped 3.25% and 6.61%.
+
+The figures below come from release 2.1's clean ``make signoff`` (whole runs
+r157 to r161, drop runs beside them) and the project's checks that followed,
+with release 2.0's in parentheses (r126 to r130). Power is sign-off's, over the
+sustained part of the workload run at TT (0.7 V). The drops come from the drop
+runs at SS and are shares of 0.63 V. All of them rest on the register files'
 typical-only views, so they are estimates.
 
 .. list-table::
@@ -743,37 +755,36 @@ typical-only views, so they are estimates.
      - 22 x 5.9 = 130 mW
      - the SRAMs' Liberty
    * - Power of the sustained workload, ``nmt_bank``
-     - 11.06 mW (18.21 mW), 3.69 of it in the four SRAMs
-     - r126 (r109)
+     - 11.06 mW (11.06 mW), 3.69 of it in the four SRAMs
+     - r157 (r126)
    * - Power of the sustained workload, ``nmt_msg_engine``
-     - 6.03 mW (rev A) and 6.12 mW (rev B) (6.09 and 6.29 mW)
-     - r127, r128 (r112, r113)
+     - 6.54 mW (rev A) and 6.08 mW (rev B) (6.03 and 6.12 mW)
+     - r158, r159 (r127, r128)
    * - Power of the sustained workload, the tile (every level)
-     - 59.03 mW (rev A) and 58.78 mW (rev B) (87.75 and 87.47 mW), against
-       at most 78.6 mW
-     - r129, r130 (r114, r115, derived)
+     - 59.11 mW (rev A) and 59.33 mW (rev B) (59.03 and 58.78 mW), against at most 78.6 mW
+     - r160, r161 (r129, r130)
    * - Idle power, standard cells (limit 15% of the workload's, and release
        1.3's figure in mW)
-     - 4.18 mW, 14.0% (rev A) and 4.18 mW, 14.1% (rev B) (4.38 and 4.21 mW)
+     - 4.32 mW, 14.4% (rev A) and 4.11 mW, 13.6% (rev B) (4.18 mW, 14.0% and 14.1%)
      - idle power check
-   * - Leakage of the standard cells, share of the workload's power at TT
-     - 0.55% (0.29%)
-     - power breakdown
-   * - Static IR drop, partitions (limit 1.0%)
-     - bank 0.25%, engine 0.43% (rev A) and 0.51% (rev B)
-     - r126 to r128
-   * - Static IR drop, top (limit 2.0%), and with the partition it feeds
-     - 0.89% (rev A) and 1.86% (rev B), the top's own drop; 1.33% and 2.38%
-       with the engine
-     - r129, r130, IR share check
+   * - Static IR drop at SS, each SRAM at 2 mW more than its workload share,
+       partitions (limit 1.0%)
+     - bank 0.39% (2.4 mV), engine 0.59% (rev A, 3.7 mV) and 0.61% (rev B,
+       3.9 mV)
+     - drop runs beside r157 to r159
+   * - The same, top (limit 2.0%), and with the partition it feeds (limit 3%)
+     - 1.61% (rev A, 10.1 mV) and 1.92% (rev B, 12.1 mV), the top's own drop;
+       2.20% and 2.53% with the engine
+     - drop runs beside r160 and r161, IR share check
 
-Release 2.0's targets are every target of the specification, and three of
-its own: the tile's workload power at most 78.6 mW (10% below release 1.3's
-lower figure, and below 90% of release 1.3 on the locked workload, 78.97 and
+Release 2.0 set three targets of its own beside every target of the
+specification, and release 2.1 keeps them: the tile's workload power at most
+78.6 mW (10% below release 1.3's lower figure, and below 90% of release 1.3 on the locked workload, 78.97 and
 78.72 mW), a goal in ``signoff/gunwale_nmt.toml``; the idle power in mW no
 higher than release 1.3's as the idle check measures it (4.38 and 4.21 mW),
 since the rack budget is set at idle; and the forwarding loop at +15 ps or
-more of setup slack at sign-off (+53.1 ps in r126).
+more of setup slack at sign-off (+53.1 ps in r126, on the same bank layout as
+r157).
 
 Clocking
 --------

@@ -21,13 +21,13 @@ Revisions and views
    * - Rev A
      - ``base``
      - ``base``, 205.2 x 40.23 um
-     - ``base``, 77.76 x 119.88 um, four instances
-     - 324.0 x 201.69
+     - ``base``, 75.60 x 116.10 um, four instances
+     - 315.36 x 197.91
    * - Rev B
      - ``revb``
-     - ``revb``, 205.2 x 36.72 um
+     - ``revb``, 205.2 x 36.45 um
      - the same layout as rev A
-     - 324.0 x 198.18
+     - 315.36 x 194.13
 
 ``make handoff`` writes the views of each of the five layouts into a folder of
 its own under ``build/handoff/`` and checks each set against its routed layout.
@@ -59,6 +59,64 @@ commit with ``make handoff``, after ``make layout`` or ``make signoff``; in each
 release's clean run every set was written and passed its check (Status at
 1.2, 1.1 and 1.0, below). At release 1.3's commit, ``make handoff`` gives
 ECO 1's views of the bank and both tops and release 1.2's of the engine.
+
+Release 2.1
+-----------
+
+Release 2.1 mends two design faults and two analyses of release 2.0. It is
+commit ``78bee6e``, which also gives its layouts and figures. The bank's RTL
+and layout are unchanged (its routed DEF is byte for byte release 2.0's); the
+engine and the top are laid out again at both revisions. The views to tape out
+are those of ``make handoff`` on that commit.
+
+Changes since 2.0
+~~~~~~~~~~~~~~~~~
+
+- The engine's response link sends one flit on each credit. A router buffer of
+  4 now carries a flit in every cycle, and a router that holds its buffer
+  receives exactly as many flits as it holds (Router links in the interface
+  specification). Release 2.0 sent 3 flits against 4 credits and carried three
+  flits in four cycles. The top bench's ``link_credits`` run tests it.
+- The register slave's request, state and held-field load take the fabric
+  reset from one register, so a fabric reset at the first edge of a
+  core-register access no longer performs a mixed access, and ``hresp`` is
+  held low by the reset pin as ``hreadyout`` is held high. ``make
+  tb-fabric-reset`` tests it with the reset reaching the slave's registers at
+  different times.
+- The static drop of every level is analysed at SS with each SRAM at 2 mW more
+  than its workload share, in drop runs beside the whole runs. The top's grid
+  is denser (M7 at 5.4 um, M8 and M9 pairs of 2.0 um at 10.5 and 10.8 um, 29
+  supply pins a net) and the rev B engine's M6 straps are 0.288 um, so that
+  every share holds. The north pins keep clear of the denser M7 pairs.
+- The flat timing check judges hold at SS as well as at FF.
+
+Status at 2.1
+~~~~~~~~~~~~~
+
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+``78bee6e``, with no ``build/``, gave SIGNOFF PASS at ``nmt_bank``,
+``nmt_msg_engine`` rev A and rev B and ``gunwale_nmt`` rev A and rev B, with
+``levels`` and the power goal at the tops, and every drop run passed (runs r157
+to r161, run record "release 2.1"). ``make handoff`` in the same clone built and
+checked the views of all five layouts. Every project check passed except the
+utilization of the rev A engine, 50.94% against the band of 49.5% to 50.5%,
+which stands in ``signoff/pending``. No release run (``--release``, which
+judges ``record``) has been made on this commit. Release 2.1 is therefore
+**not signed off**. The tile draws 59.11 mW (rev A) and 59.33 mW (rev B) over
+the workload, against at most 78.6 mW; the idle standard-cell power is 4.32 mW
+(14.4%) and 4.11 mW (13.6%), within 4.38 and 4.21 mW; the forwarding loop keeps
++53.1 ps. The static drop at SS with every SRAM at 2 mW more than its workload
+share is 1.61% and 1.92% at the tops and 2.20% and 2.53% through the top into
+the engine.
+
+Known limits at 2.1
+~~~~~~~~~~~~~~~~~~~
+
+The rev A engine's utilization is 50.94%, outside its band; hold repair adds
+4,662 buffers to it and the outline cannot grow a row within 8,350 um2. The rev
+B top's drop is 1.92% of its 2.0% share, and the least hold margin is +6.1 ps
+in the rev B engine (shift mode). The limits of 2.0 (surviving mutants,
+typical-only register file views, no bump map) stand.
 
 Release 2.0
 -----------
@@ -116,7 +174,8 @@ Known limits at 2.0
 ~~~~~~~~~~~~~~~~~~~
 
 The least hold margins are +5.0 ps in the rev A engine and +6.9 ps at the rev A
-top. The rev B top's drop is 1.86% of its 2.0% share. The idle share rose to
+top. The rev B top's drop is 1.86% of its 2.0% share, analysed then on the
+workload's power at TT. The idle share rose to
 14.0% and 14.1% of the 15% limit because the workload's power fell, and rev B's
 idle figure is 4.18 mW against release 1.3's 4.21 mW. The bank's mutant that
 drops a store gate's reset term survives the locked benches and is caught by
