@@ -59,6 +59,9 @@ estimate_parasitics -placement
 if {[info exists ::env(POST_CTS_BALANCE_TCL)]} {
   source $::env(POST_CTS_BALANCE_TCL)
 }
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 repair_timing_helper
 detailed_placement
 

@@ -20,5 +20,9 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = clk_core 0 16
 
+# hold repair after the tree may take the delay cells, which give two to three times the delay of
+# a BUFx2 for each unit of area; the tree itself is built without them
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 # routing: more rounds to clear the last overflow at the link corner
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
