@@ -117,6 +117,16 @@ class Tile:
                       f" {fmt(self.engine_height_b)} um; at {engine['utilization_revb']:.0%} the core needs"
                       f" {core_b:.1f} um2, so the outline is {fmt(self.engine_width)} x"
                       f" {fmt(self.engine_height_b)} um")
+            # Once rev B is routed, its routed area at that height sets the width instead, on the
+            # width grid, since rev B cannot lose height and a width kept from the estimate leaves
+            # its utilization wherever the repairs put the area.
+            routed_b = engine.get("routed_area_um2", {}).get("revb")
+            if routed_b is not None:
+                self.engine_width = snap_near(routed_b / engine["utilization_revb"] / (self.engine_height_b - 2 * self.margin)
+                                              + 2 * self.margin, self.wstep)
+                self.note(f"nmt_msg_engine rev B: the routed layout has {routed_b:.1f} um2 of cells and macros;"
+                          f" at {engine['utilization_revb']:.0%} and {fmt(self.engine_height_b)} um the width is"
+                          f" {fmt(self.engine_width)} um")
             self.engine_height_a = self.size(plan, build, "nmt_msg_engine", self.engine_width,
                                              engine["utilization"])
             # Once routed, each revision's height comes from its routed area, on the row grid,
