@@ -133,7 +133,7 @@ Plan review
      - medium
      - The drop is analysed at SS with each SRAM at its workload power plus
        2 mW, in runs of their own beside the whole runs, whose power stays the
-       workload's (D3 in Review of release 2.1). The SRAM wrappers gate each
+       workload's (D3 in Review of release 2.0.1). The SRAM wrappers gate each
        port's clock by its enable.
      - Drop runs of ``make signoff``, ``make check-ir_share``
    * - R11
@@ -419,7 +419,7 @@ the specification's floorplan and clocking sections.
        from 4.0 um), so 19 um of the engine hung on M7 alone.
      - low
      - M8 pairs from 2.0 um at a pitch that fits both revisions (10.5 um
-       since release 2.1).
+       since release 2.0.1).
      - Static drop in runs r74 and r75, ``make check-ir_share``
    * - F9
      - The utilization band of 0.5 points was not enforced, the floorplan
@@ -492,7 +492,7 @@ finding was fixed at its cause or answered with its reason.
      - medium
      - Rev B's SRAM pairs stand on the north margin with the channel along
        the pin edge. Overflow 2,115 tracks with M6 straps of 0.16 um, setup
-       +37.4 ps; since release 2.1 the straps are 0.288 um (D3) and the
+       +37.4 ps; since release 2.0.1 the straps are 0.288 um (D3) and the
        overflow about 2,500 tracks, all cleared by the detailed route. The
        rest lies over the two western pairs, which every queue's link wires
        must pass.
@@ -645,10 +645,10 @@ worked through and hold. Each finding has its test or run.
      - The cases file's make rule, and a byte comparison in the run record of
        release 2.0's baseline
 
-Review of release 2.1
----------------------
+Review of release 2.0.1
+-----------------------
 
-Release 2.1 mends two design faults and two analyses of release 2.0. The bank
+Release 2.0.1 mends two design faults and two analyses of release 2.0. The bank
 partition is unchanged. Each finding has its test or run.
 
 .. list-table::

@@ -32,10 +32,10 @@ Revisions
      - y = 194.13 um, 3.78 um lower
 
 The south edge stays at y = 0 and the west edge at x = 0 in both revisions.
-The outlines are those of releases 2.0 and 2.1, and the derivation of every outline is in
+The outlines are those of releases 2.0 and 2.0.1, and the derivation of every outline is in
 Floorplan, Outline sizing.
 
-Every figure below comes from release 2.1's layouts, in the clean ``make
+Every figure below comes from release 2.0.1's layouts, in the clean ``make
 signoff`` run r157 to r161 and its drop runs.
 
 Views

@@ -738,7 +738,7 @@ pitches and the rev B engine's M6 width were chosen for that: at M7 10.8 um,
 M8 21.0 um, M9 21.6 um and 0.16 um M6 straps in the rev B engine, the top
 dropped 3.25% and 6.61%.
 
-The figures below come from release 2.1's clean ``make signoff`` (whole runs
+The figures below come from release 2.0.1's clean ``make signoff`` (whole runs
 r157 to r161, drop runs beside them) and the project's checks that followed,
 with release 2.0's in parentheses (r126 to r130). Power is sign-off's, over the
 sustained part of the workload run at TT (0.7 V). The drops come from the drop
@@ -778,7 +778,7 @@ typical-only views, so they are estimates.
      - drop runs beside r160 and r161, IR share check
 
 Release 2.0 set three targets of its own beside every target of the
-specification, and release 2.1 keeps them: the tile's workload power at most
+specification, and release 2.0.1 keeps them: the tile's workload power at most
 78.6 mW (10% below release 1.3's lower figure, and below 90% of release 1.3 on the locked workload, 78.97 and
 78.72 mW), a goal in ``signoff/gunwale_nmt.toml``; the idle power in mW no
 higher than release 1.3's as the idle check measures it (4.38 and 4.21 mW),

@@ -60,10 +60,10 @@ release's clean run every set was written and passed its check (Status at
 1.2, 1.1 and 1.0, below). At release 1.3's commit, ``make handoff`` gives
 ECO 1's views of the bank and both tops and release 1.2's of the engine.
 
-Release 2.1
------------
+Release 2.0.1
+-------------
 
-Release 2.1 mends two design faults and two analyses of release 2.0. It is
+Release 2.0.1 mends two design faults and two analyses of release 2.0. It is
 commit ``78bee6e``, which also gives its layouts and figures. The bank's RTL
 and layout are unchanged (its routed DEF is byte for byte release 2.0's); the
 engine and the top are laid out again at both revisions. The views to tape out
@@ -90,18 +90,18 @@ Changes since 2.0
   every share holds. The north pins keep clear of the denser M7 pairs.
 - The flat timing check judges hold at SS as well as at FF.
 
-Status at 2.1
-~~~~~~~~~~~~~
+Status at 2.0.1
+~~~~~~~~~~~~~~~
 
 One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
 ``78bee6e``, with no ``build/``, gave SIGNOFF PASS at ``nmt_bank``,
 ``nmt_msg_engine`` rev A and rev B and ``gunwale_nmt`` rev A and rev B, with
 ``levels`` and the power goal at the tops, and every drop run passed (runs r157
-to r161, run record "release 2.1"). ``make handoff`` in the same clone built and
+to r161, run record "release 2.0.1"). ``make handoff`` in the same clone built and
 checked the views of all five layouts. Every project check passed except the
 utilization of the rev A engine, 50.94% against the band of 49.5% to 50.5%,
 which stands in ``signoff/pending``. No release run (``--release``, which
-judges ``record``) has been made on this commit. Release 2.1 is therefore
+judges ``record``) has been made on this commit. Release 2.0.1 is therefore
 **not signed off**. The tile draws 59.11 mW (rev A) and 59.33 mW (rev B) over
 the workload, against at most 78.6 mW; the idle standard-cell power is 4.32 mW
 (14.4%) and 4.11 mW (13.6%), within 4.38 and 4.21 mW; the forwarding loop keeps
@@ -109,8 +109,8 @@ the workload, against at most 78.6 mW; the idle standard-cell power is 4.32 mW
 share is 1.61% and 1.92% at the tops and 2.20% and 2.53% through the top into
 the engine.
 
-Known limits at 2.1
-~~~~~~~~~~~~~~~~~~~
+Known limits at 2.0.1
+~~~~~~~~~~~~~~~~~~~~~
 
 The rev A engine's utilization is 50.94%, outside its band; hold repair adds
 4,662 buffers to it and the outline cannot grow a row within 8,350 um2. The rev

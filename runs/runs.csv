@@ -142,24 +142,24 @@ r137,nmt_msg_engine-base,signoff,29.2,0.0,5.0,-,0,2545.2,49.9,18070,-,r22_releas
 r138,nmt_msg_engine-revb,signoff,31.9,0.0,7.4,-,0,2531.8,55.0,18014,-,r22_release_2_0_rebuilt.rst
 r139,gunwale_nmt-base,signoff,32.9,0.0,6.9,-,0,2629.5,-,16742,-,r22_release_2_0_rebuilt.rst
 r140,gunwale_nmt-revb,signoff,15.7,0.0,9.7,-,0,2575.1,-,16765,-,r22_release_2_0_rebuilt.rst
-r141,nmt_bank-base,6_final,32.0,0.0,7.6,-,0,-,-,-,-,r23_release_2_1.rst
-r142,nmt_msg_engine-base,6_final,23.0,0.0,7.4,-,0,-,-,-,-,r23_release_2_1.rst
-r143,nmt_msg_engine-revb,6_final,44.4,0.0,7.3,-,0,-,-,-,-,r23_release_2_1.rst
-r144,gunwale_nmt-base,6_final,22.0,0.0,11.0,-,0,-,-,-,-,r23_release_2_1.rst
-r145,gunwale_nmt-revb,6_final,36.4,0.0,4.5,-,0,-,-,-,-,r23_release_2_1.rst
-r146,gunwale_nmt-base,6_final,21.2,0.0,5.8,-,0,-,-,-,-,r23_release_2_1.rst
-r147,gunwale_nmt-revb,6_final,25.4,0.0,12.1,-,0,-,-,-,-,r23_release_2_1.rst
-r148,nmt_msg_engine-revb,6_final,31.6,0.0,7.3,2534,0,-,-,-,-,r23_release_2_1.rst
-r149,gunwale_nmt-revb,6_final,34.1,0.0,12.0,-,0,-,-,-,-,r23_release_2_1.rst
-r150,gunwale_nmt-base,6_final,20.1,0.0,9.1,-,0,-,-,-,-,r23_release_2_1.rst
-r151,gunwale_nmt-revb,6_final,46.4,0.0,12.1,-,0,-,-,-,-,r23_release_2_1.rst
-r152,nmt_bank-base,signoff,34.6,0.0,8.2,-,0,3353.9,52.7,18356,-,r23_release_2_1.rst
-r153,nmt_msg_engine-base,signoff,21.5,0.0,7.3,-,0,2628.0,50.9,18827,-,r23_release_2_1.rst
-r154,nmt_msg_engine-revb,signoff,35.0,0.0,6.1,-,0,2531.7,55.0,17850,-,r23_release_2_1.rst
-r155,gunwale_nmt-base,signoff,27.5,0.0,9.3,-,0,2609.2,-,16959,-,r23_release_2_1.rst
-r156,gunwale_nmt-revb,signoff,56.9,0.0,7.0,-,0,2607.1,-,16849,-,r23_release_2_1.rst
-r157,nmt_bank-base,signoff,34.6,0.0,8.2,-,0,3353.9,52.7,18356,-,r23_release_2_1.rst
-r158,nmt_msg_engine-base,signoff,21.5,0.0,7.3,-,0,2628.0,50.9,18827,-,r23_release_2_1.rst
-r159,nmt_msg_engine-revb,signoff,35.0,0.0,6.1,-,0,2531.7,55.0,17850,-,r23_release_2_1.rst
-r160,gunwale_nmt-base,signoff,30.0,0.0,9.6,-,0,2553.0,-,16704,-,r23_release_2_1.rst
-r161,gunwale_nmt-revb,signoff,27.2,0.0,10.0,-,0,2706.6,-,17593,-,r23_release_2_1.rst
+r141,nmt_bank-base,6_final,32.0,0.0,7.6,-,0,-,-,-,-,r23_release_2_0_1.rst
+r142,nmt_msg_engine-base,6_final,23.0,0.0,7.4,-,0,-,-,-,-,r23_release_2_0_1.rst
+r143,nmt_msg_engine-revb,6_final,44.4,0.0,7.3,-,0,-,-,-,-,r23_release_2_0_1.rst
+r144,gunwale_nmt-base,6_final,22.0,0.0,11.0,-,0,-,-,-,-,r23_release_2_0_1.rst
+r145,gunwale_nmt-revb,6_final,36.4,0.0,4.5,-,0,-,-,-,-,r23_release_2_0_1.rst
+r146,gunwale_nmt-base,6_final,21.2,0.0,5.8,-,0,-,-,-,-,r23_release_2_0_1.rst
+r147,gunwale_nmt-revb,6_final,25.4,0.0,12.1,-,0,-,-,-,-,r23_release_2_0_1.rst
+r148,nmt_msg_engine-revb,6_final,31.6,0.0,7.3,2534,0,-,-,-,-,r23_release_2_0_1.rst
+r149,gunwale_nmt-revb,6_final,34.1,0.0,12.0,-,0,-,-,-,-,r23_release_2_0_1.rst
+r150,gunwale_nmt-base,6_final,20.1,0.0,9.1,-,0,-,-,-,-,r23_release_2_0_1.rst
+r151,gunwale_nmt-revb,6_final,46.4,0.0,12.1,-,0,-,-,-,-,r23_release_2_0_1.rst
+r152,nmt_bank-base,signoff,34.6,0.0,8.2,-,0,3353.9,52.7,18356,-,r23_release_2_0_1.rst
+r153,nmt_msg_engine-base,signoff,21.5,0.0,7.3,-,0,2628.0,50.9,18827,-,r23_release_2_0_1.rst
+r154,nmt_msg_engine-revb,signoff,35.0,0.0,6.1,-,0,2531.7,55.0,17850,-,r23_release_2_0_1.rst
+r155,gunwale_nmt-base,signoff,27.5,0.0,9.3,-,0,2609.2,-,16959,-,r23_release_2_0_1.rst
+r156,gunwale_nmt-revb,signoff,56.9,0.0,7.0,-,0,2607.1,-,16849,-,r23_release_2_0_1.rst
+r157,nmt_bank-base,signoff,34.6,0.0,8.2,-,0,3353.9,52.7,18356,-,r23_release_2_0_1.rst
+r158,nmt_msg_engine-base,signoff,21.5,0.0,7.3,-,0,2628.0,50.9,18827,-,r23_release_2_0_1.rst
+r159,nmt_msg_engine-revb,signoff,35.0,0.0,6.1,-,0,2531.7,55.0,17850,-,r23_release_2_0_1.rst
+r160,gunwale_nmt-base,signoff,30.0,0.0,9.6,-,0,2553.0,-,16704,-,r23_release_2_0_1.rst
+r161,gunwale_nmt-revb,signoff,27.2,0.0,10.0,-,0,2706.6,-,17593,-,r23_release_2_0_1.rst

@@ -1,7 +1,7 @@
-r141 to r161: release 2.1
-=========================
+r141 to r161: release 2.0.1
+===========================
 
-Release 2.1 mends two design faults of release 2.0 and two of its analyses.
+Release 2.0.1 mends two design faults of release 2.0 and two of its analyses.
 The bank's RTL and layout are unchanged; the engine and the top were laid out
 again at both revisions.
 

@@ -15,11 +15,11 @@ instances of the bank partition `nmt_bank`, one message engine
 315.36 x 197.91 um. Rev B gives up a 3.78 um strip of the north edge, all of it
 from the engine's height.
 
-![The routed tile of release 2.1, rev A, drawn from its merged GDS: four banks along the south edge, the engine along the north edge, the spine of crossbars between them](runs/pictures/gunwale_nmt_base_gds.png)
+![The routed tile of release 2.0.1, rev A, drawn from its merged GDS: four banks along the south edge, the engine along the north edge, the spine of crossbars between them](runs/pictures/gunwale_nmt_base_gds.png)
 
 ## Status
 
-Release 2.1, commit `78bee6e` (layouts and figures from the same commit),
+Release 2.0.1, commit `78bee6e` (layouts and figures from the same commit),
 mends two faults and two analyses of release 2.0: the engine's response link
 now sends one flit on each credit, the register slave takes the fabric reset
 from one register so that a cut core-register access is never mixed, the
@@ -28,8 +28,8 @@ its workload share (the top's grid was made denser for it), and the flat timing
 check judges hold at SS too. The bank's layout is release 2.0's. One `make
 signoff SIGNOFF_FLAGS=--record` on a fresh clone of `78bee6e` with no `build/`
 gave SIGNOFF PASS at all five levels and revisions and passed every drop run
-(runs r157 to r161, run record "release 2.1"), and `make handoff` in the same
-clone built and checked both revisions' views. Every project check passed but one: the rev A engine is at 50.94% utilization, outside the band of 49.5% to 50.5% (`signoff/pending`). Release 2.1 is
+(runs r157 to r161, run record "release 2.0.1"), and `make handoff` in the same
+clone built and checked both revisions' views. Every project check passed but one: the rev A engine is at 50.94% utilization, outside the band of 49.5% to 50.5% (`signoff/pending`). Release 2.0.1 is
 therefore **not signed off**: the design is signed off only when such a run passes at every level and every check passes. The release run that judges the recorded
 figures (`SIGNOFF_FLAGS=--release`) has not been made on this commit.
 
@@ -56,10 +56,10 @@ the static drop was analysed without the chip's bump map.
 
 ## Targets against measured results
 
-The figures are those of release 2.1's clean `make signoff` (whole runs r157
+The figures are those of release 2.0.1's clean `make signoff` (whole runs r157
 to r161 and the drop runs beside them) and the project's checks that ended it,
 with release 2.0's in parentheses where the change moved them (run record
-"release 2.1"). Estimates are marked.
+"release 2.0.1"). Estimates are marked.
 
 | Target (specification) | `nmt_bank` | `nmt_msg_engine` (rev A / rev B) | `gunwale_nmt` (rev A / rev B) | Source |
 |---|---|---|---|---|
