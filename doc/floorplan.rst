@@ -1,11 +1,11 @@
 Floorplan
 =========
 
-The tile is a rectangle of 315.36 by 197.91 um in rev A, long side east-west.
+The tile is a rectangle of 315.36 by 196.83 um in rev A, long side east-west.
 Four banks stand in a row along the south edge, above a band of top-level rows,
 and the message engine lies along the north edge, east of a column of top-level
 rows at the west end. The spine of top-level logic lies between the banks and
-the engine. Rev B is the same tile with a strip of 3.78 um taken off the north
+the engine. Rev B is the same tile with a strip of 3.51 um taken off the north
 edge, all of it from the engine. The numbers below come from
 ``flow/floorplan.py``, which sizes every outline from the level's routed area
 (from its synthesized area before the first route) and writes the Tcl that
@@ -22,8 +22,7 @@ Outline sizing
 
 Each partition's core holds its routed cells and macros at the level's target
 utilization, and the core margin is 0.54 um on every side. The routed area is
-taken from a routed layout of the level (runs r116, r36 and r121 in the run
-table) and entered in ``flow/floorplan.toml``. Before a level is first routed,
+taken from a routed layout of the level (runs r116 and r164 in the run table) and entered in ``flow/floorplan.toml``. Before a level is first routed,
 the generator estimates that area from the synthesized netlist instead: each
 flop grows by 0.0729 um² in the scan swap (``SDFHx1`` against ``DFFHQNx1``), and
 the tree, sizing and hold repair add 13% in the bank and 25% in the engine. That
@@ -41,8 +40,8 @@ first layout.
      - nmt_msg_engine rev B
    * - Routed cells and macros (um²)
      - 4546.4 (r116)
-     - 4001.4 (r36)
-     - 3978.5 (r121)
+     - 3856.5 (r164)
+     - 3865.8 (r164)
    * - Macros (um²)
      - 1100.8 (4 x 128x64)
      - 1375.9 (6 x 64x64)
@@ -53,16 +52,16 @@ first layout.
      - 55%
    * - Core area needed (um²)
      - 8578.1
-     - 8002.8
-     - 7233.6
+     - 7713.0
+     - 7028.7
    * - Outline (um)
      - 75.60 x 116.10
-     - 205.2 x 40.23
-     - 205.2 x 36.45
+     - 204.336 x 39.15
+     - 204.336 x 35.64
    * - Utilization of that area
      - 53.0%
-     - 50.1%
-     - 55.1%
+     - 49.8%
+     - 55.0%
 
 A bank's width is a quarter of the tile's width less three channels of
 4.32 um, rounded down to 0.432 um, a common multiple of the site (0.054 um) and
@@ -71,21 +70,27 @@ core width, rounded to two rows (0.54 um).
 
 The engine's SRAMs stand upright and are 28 um tall, so the engine can be no
 lower than an SRAM, a channel of 6.48 um above the SRAMs for the wires that
-cross them, and the margins: 35.64 um. That least height and the estimated area
-at 55% set the engine's width of 205.2 um. Each revision's height is then its
-core area over that width, rounded to one row (0.27 um), because a step of two
-rows moves the engine's utilization by 0.7 points: 40.23 um in rev A and
-36.45 um in rev B, which leaves rev B a channel of 7.37 um beside its SRAMs.
-The rev B engine's routed area moves with its outline: at 36.72 um it filled
-54.2% (r120), and at 36.18 um 55.5% (r121), each just outside the 0.5 points
-allowed, so its height comes from the second.
+cross them, and the margins: 35.64 um. Rev B stands at that least height, so
+its routed area at 55% sets the engine's width, rounded to 0.432 um: 204.336 um.
+Before rev B is first routed, its estimated area sets the width instead
+(205.2 um). Rev A keeps the width, and its height is its core area over the
+width, rounded to one row (0.27 um), because a step of two rows moves the
+engine's utilization by 0.7 points: 39.15 um. Rev B's channel beside its SRAMs
+is 6.56 um.
 
-The rev B strip is the difference of the two heights, 3.78 um. It is 1.9% of
-the rev A tile's area (1,192 um² of 62,413 um²). Across the tile's width the
-strip takes 205.2 um of engine rows, the top of the link column west of the
-engine (17.28 um wide) and the top of the corner east of it (92.88 um wide).
-The strip of rows along the north edge of that corner, which holds the core
-ports' buffers, moves south with the edge and stays 3.24 um tall.
+The routed area moves with the outline by up to 60 um², mostly in hold
+buffers, which is up to 0.8 points of utilization. The outline from r163's areas
+left rev B at 55.505% (r164), just outside the 0.5 points allowed, so the outline
+comes from r164's areas, which the engine fills to 49.75% in rev A and 54.83% in
+rev B (r165).
+
+The rev B strip is the difference of the two heights, 3.51 um. It is 1.8% of
+the rev A tile's area (1,107 um² of 62,072 um²), and the engine's area less that
+of rev B is about 9% of the rev A engine's, as 1 - 50/55 gives. Across the tile's
+width the strip takes 204.336 um of engine rows, the top of the link column
+west of the engine (17.28 um wide) and the top of the corner east of it
+(93.744 um wide). The strip of rows along the north edge of that corner, which
+holds the core ports' buffers, moves south with the edge and stays 3.24 um tall.
 
 The tile's height is the south band, the bank row, the spine and the engine
 stacked. The band is 3.24 um tall. The spine is planned at 38 um, set by the
@@ -99,8 +104,8 @@ the aspect. The narrower tile of release 2.0 follows from its smaller bank: at
 release 1.3's 324.0 um the new bank's stack would be 194.67 um tall, an aspect
 of 1.66. The tile is 315.36 um
 wide (730 steps of 0.432 um), the step nearest the width at which this stack
-gives 1.6 (315.9 um) with three equal channels, and 197.91 um tall in rev A
-(aspect 1.59) and 194.13 um in rev B.
+gives 1.6 (314.85 um) with three equal channels and banks on the 0.432 um step,
+and 196.83 um tall in rev A (aspect 1.60) and 193.32 um in rev B.
 
 Placement in the tile
 ---------------------
@@ -116,7 +121,7 @@ Placement in the tile
      - 75.60 x 116.10
    * - ``u_msg``
      - 17.28, 157.44
-     - 205.2 x 40.23 (36.45 in rev B)
+     - 204.336 x 39.15 (35.64 in rev B)
 
 The channels between banks are 4.32 um wide, within the specification's
 12 um. The middle channel carries the clocks, the resets and the engine's and
@@ -127,7 +132,7 @@ logic. A column of 17.28 um west of the engine, from the spine to the north edge
 holds the buffers of the router link ports, and a band of 3.24 um under the
 banks holds the buffers of the south ports (AHB-Lite, clocks, resets,
 interrupt, test and scan), so those ports get a buffer next to their pins. The
-corner east of the engine is 92.88 um wide. Its rows are cut away but for a
+corner east of the engine is 93.744 um wide. Its rows are cut away but for a
 strip of 3.24 um along the north edge, which holds the buffers of the core ports
 above it. The other core port pins stand over the engine, which holds no top
 cells, so their first cells are in the spine, about 40 um south, and their wires
@@ -160,8 +165,9 @@ had to climb 28 um on M5 before they could turn, while everything that passed
 a pair shared the thin north channel with them. That left the global route with
 4,517 tracks of overflow. With the channel along the pin edge the same netlist
 used 11% less wire and the overflow fell to 2,324 (run record "the rev B
-engine's route"). The global route keeps about 2,500 tracks of overflow with
-the full 0.288 um M6 straps, and the detailed route clears all of it.
+engine's route"). The global route keeps about 5,100 tracks of overflow at the least height
+(r165), 3,560 of them on M6 over the SRAMs, and the detailed route clears all of
+it.
 
 place_macro puts an SRAM's M4 pins on the M4 tracks (0.048 um pitch, 0.012 um
 offset) and moves the macro up to get there. Every pin centre of both SRAMs
@@ -196,9 +202,9 @@ where a row moved up would end above the core's top row. The rows stand at:
      - 28.576
    * - ``nmt_msg_engine`` rev B
      - north, under the core margin
-     - 7.910
-     - 7.872
-     - 35.872 (core top 35.910)
+     - 7.100
+     - 7.056
+     - 35.056 (core top 35.100)
 
 An SRAM's M4 pins are 0.024 um wide. Where an M5 track crosses them, the router
 drops its via on the pin, against the end of the SRAM's own M4 supply bar, and
@@ -220,7 +226,7 @@ Pins
      - west
      - M4 and M6 in turn
      - router links, from 0.3 um above the engine's south edge to 0.3 um below
-       the northmost 5% of rev A (157.74 to 187.714 um)
+       the northmost 5% of rev A (157.74 to 186.689 um)
    * - top
      - north
      - M7

@@ -478,8 +478,8 @@ in Floorplan, and the derivation is summarized here.
      - Rev A
      - Rev B
    * - Tile (um)
-     - 315.36 x 197.91 (aspect 1.59)
-     - 315.36 x 194.13 (aspect 1.62)
+     - 315.36 x 196.83 (aspect 1.60)
+     - 315.36 x 193.32 (aspect 1.63)
    * - ``nmt_bank`` outline (um), four in a row at y = 3.24
      - 75.60 x 116.10
      - same
@@ -496,10 +496,10 @@ in Floorplan, and the derivation is summarized here.
      - 17.28
      - same
    * - ``nmt_msg_engine`` outline (um), at (17.28, 157.44)
-     - 205.2 x 40.23
-     - 205.2 x 36.45
+     - 204.336 x 39.15
+     - 204.336 x 35.64
    * - Corner east of the engine (um)
-     - 92.88 wide, rows only in a strip of 3.24 along the north edge
+     - 93.744 wide, rows only in a strip of 3.24 along the north edge
      - same
 
 Sizes of the SRAMs
@@ -572,28 +572,28 @@ filled to 57.0% (r116).
      - ``nmt_msg_engine`` rev B
    * - Routed cells and SRAMs (um²)
      - 4,546.4 (r116)
-     - 4,001.4 (r36)
-     - 3,978.5 (r121)
+     - 3,856.5 (r164)
+     - 3,865.8 (r164)
    * - Utilization target
      - 53%
      - 50%
      - 55%
    * - Core area (um²)
      - 4,546.4 / 0.53 = 8,578.1
-     - 4,001.4 / 0.50 = 8,002.8
-     - 3,978.5 / 0.55 = 7,233.6
+     - 3,856.5 / 0.50 = 7,713.0
+     - 3,865.8 / 0.55 = 7,028.7
    * - Core height over the core width (um)
      - 8,578.1 / 74.52 = 115.11
-     - 8,002.8 / 204.12 = 39.21
-     - 7,233.6 / 204.12 = 35.44
+     - 7,713.0 / 203.256 = 37.95
+     - 7,028.7 / 203.256 = 34.58
    * - Outline (um), margins added and rounded
      - 75.60 x 116.10
-     - 205.2 x 40.23
-     - 205.2 x 36.45
+     - 204.336 x 39.15
+     - 204.336 x 35.64
    * - Utilization of the outline at that area
      - 53.0%
-     - 50.1%
-     - 55.1%
+     - 49.8%
+     - 55.0%
 
 Widths are rounded to 0.432 um (a multiple of the 0.054 um site and of the
 0.048 um M4 and M5 pitch). A bank's width is a quarter of the tile's width less
@@ -603,21 +603,25 @@ because a step of two rows moves its utilization by 0.7 points.
 
 The engine's width comes from its lowest outline. It can be no lower than an
 SRAM, the channel above the pairs and the margins, 28.0 + 6.48 + 2 x 0.54 =
-35.56 um, or 35.64 um in rows, and the estimated area at 55% at that height
-gives the width of 205.2 um. Both revisions keep that width. At the routed area
-rev B is 36.45 um tall, which leaves a channel of 7.37 um beside the SRAMs.
+35.56 um, or 35.64 um in rows. Rev B stands at that height, and its routed area
+at 55% gives the width, 7,028.7 / 34.56 + 1.08 = 204.46 um, so 204.336 um on the
+0.432 um step (the estimated area gave 205.2 um before the first route). Both
+revisions keep that width, and rev B's channel beside the SRAMs is 6.56 um.
+With the width kept from the estimate, rev B could not lose the height that its
+smaller hold repair freed and stood at 53.0% (r162).
 
 The tile's height is the stack of the south band, a bank, the spine and the
-engine, rounded up to a row of the top: 3.24 + 116.10 + 38.10 + 40.23 =
-197.67 um, so 197.91 um, and the core port pins reach down the last 0.24 um to
+engine, rounded up to a row of the top: 3.24 + 116.10 + 38.10 + 39.15 =
+196.59 um, so 196.83 um, and the core port pins reach down the last 0.24 um to
 the engine. The spine is planned at 38 um for the crossbar's east-west wires,
 not for its cells. Over the partitions the top has only M7, which runs
 north-south, so every east-west crossbar wire runs in the spine on M2, M4 and
 M6, and a spine of 25 um left 59,037 tracks of global route overflow (Top
 routed, r29). The engine's origin is rounded up to 0.192 um (a multiple of the
 M4 and M6 pitches), which makes the spine 38.10 um. The tile width for an
-aspect of 1.6 solves to 315.9 um, and the tile is 315.36 um (730 steps of
-0.432 um, with three equal channels), which gives 1.59. Release 1.3's tile was
+aspect of 1.6 solves to 314.85 um, and the tile is 315.36 um (730 steps of
+0.432 um, with three equal channels and banks on the 0.432 um step), which
+gives 1.60. Release 1.3's tile was
 324.0 um wide, and its banks 77.76 x 119.88 um.
 
 The top's own rows lie in the spine, the channels, the south band, the link
@@ -633,14 +637,14 @@ corner, and the global route overflowed by 100,611 tracks (Top routed, r28).
 Rev B strip
 ~~~~~~~~~~~
 
-Rev B removes a strip of 3.78 um from the full north edge. Its height comes
+Rev B removes a strip of 3.51 um from the full north edge. Its height comes
 from the engine alone: at the same width and with its cells unchanged, the
-engine is 40.23 um tall at 50% in rev A and 36.45 um at 55% in rev B, and the
-strip is the difference. It is 315.36 x 3.78 = 1,192.1 um², 1.9% of the rev A
-tile (62,413.4 um²), against the specification's figure of about 2%. Across
-the tile's width the strip takes 205.2 um of the engine, the top 3.78 um of the
-link column west of it (17.28 um wide, above the link pins) and the top of the
-corner east of it (92.88 um wide). The strip of rows that holds the core
+engine is 39.15 um tall at 50% in rev A and 35.64 um at 55% in rev B, and the
+strip is the difference. It is 315.36 x 3.51 = 1,106.9 um², 1.8% of the rev A
+tile (62,072.3 um²), against the specification's figure of about 2%. Across
+the tile's width the strip takes 204.336 um of the engine, the top 3.51 um of
+the link column west of it (17.28 um wide, above the link pins) and the top of
+the corner east of it (93.744 um wide). The strip of rows that holds the core
 ports' buffers in that corner moves south with the north edge and stays
 3.24 um tall. The south edge stays at y = 0, the west and south pins keep their
 exact places, and the north pins move down with the edge in the same order.
@@ -923,22 +927,23 @@ Sizes and margins
      - 53% target, outline from the routed area of r116
      - 0.5 points, held by the utilization check on the routed layout
    * - Engine utilization
-     - 50% (55% rev B) target, outlines from the routed areas of r36 and r121
+     - 50% (55% rev B) target, outline from the routed areas of r164
      - 0.5 points, held by the utilization check on the routed layout
    * - Engine height
-     - 40.23 um in rev A at 50%, 36.45 um in rev B at 55%, at least 35.64 um
-       for an SRAM, a 6.48 um channel and the margins
-     - 0.89 um more channel beside the SRAMs in rev B (7.37 um)
+     - 39.15 um in rev A at 50%, and 35.64 um in rev B, the least for an SRAM,
+       a 6.48 um channel and the margins, whose routed area at 55% sets the
+       width of 204.336 um
+     - 0.08 um more channel beside the SRAMs in rev B (6.56 um)
    * - Spine
      - 38 um for the crossbar's east-west wires, 38.10 um on the engine's
        0.192 um origin grid
      - 253 tracks of global route overflow left in rev A (r124), no router
        marker
    * - Rev B strip
-     - 40.23 - 36.45 = 3.78 um, 1.9% of the tile
+     - 39.15 - 35.64 = 3.51 um, 1.8% of the tile
      - against about 2% in the specification
    * - Link pins
-     - 157.74 to 187.714 um, 0.3 um inside the engine's south edge and the
+     - 157.74 to 186.689 um, 0.3 um inside the engine's south edge and the
        northmost 5% of rev A
      - 0.3 um at each end
    * - Channels

@@ -163,3 +163,13 @@ r158,nmt_msg_engine-base,signoff,21.5,0.0,7.3,-,0,2628.0,50.9,18827,-,r23_releas
 r159,nmt_msg_engine-revb,signoff,35.0,0.0,6.1,-,0,2531.7,55.0,17850,-,r23_release_2_0_1.rst
 r160,gunwale_nmt-base,signoff,30.0,0.0,9.6,-,0,2553.0,-,16704,-,r23_release_2_0_1.rst
 r161,gunwale_nmt-revb,signoff,27.2,0.0,10.0,-,0,2706.6,-,17593,-,r23_release_2_0_1.rst
+r162,nmt_msg_engine-base,6_final,-,-,-,-,0,2506.0,48.9,-,-,r24_release_2_0_1_engine.rst
+r162,nmt_msg_engine-revb,6_final,-,-,-,-,0,2422.3,53.0,-,-,r24_release_2_0_1_engine.rst
+r163,nmt_msg_engine-base,6_final,-,-,-,-,0,2446.7,49.2,-,-,r24_release_2_0_1_engine.rst
+r163,nmt_msg_engine-revb,6_final,-,-,-,-,0,2444.7,55.3,-,-,r24_release_2_0_1_engine.rst
+r164,nmt_msg_engine-base,6_final,30.0,0.0,8.3,-,0,2452.0,49.9,-,-,r24_release_2_0_1_engine.rst
+r164,nmt_msg_engine-revb,6_final,27.8,0.0,3.6,-,0,2461.3,55.5,-,-,r24_release_2_0_1_engine.rst
+r165,nmt_msg_engine-base,6_final,22.1,0.0,9.2,690,0,2445.1,49.8,-,-,r24_release_2_0_1_engine.rst
+r165,nmt_msg_engine-revb,6_final,39.4,0.0,8.7,5037,0,2447.2,54.8,-,-,r24_release_2_0_1_engine.rst
+r166,gunwale_nmt-base,6_final,11.2,0.0,8.8,245,0,-,-,-,-,r24_release_2_0_1_engine.rst
+r166,gunwale_nmt-revb,6_final,56.1,0.0,9.8,0,0,-,-,-,-,r24_release_2_0_1_engine.rst
