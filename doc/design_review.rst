@@ -700,3 +700,15 @@ partition is unchanged. Each finding has its test or run.
      - Hold is judged at SS and at FF, and the README gives both figures.
      - ``make check-flat_timing``, and its failing case with the partition's
        flop clocked late (``make check-flat_timing-case``)
+   * - D5
+     - The rev A engine routed at 50.94% against 50% (r158). Hold repair put
+       4,662 buffers into it, 386 um² of its 2,666 um² of cells, and stopped
+       at its buffer limit after the tree. The outline could not grow a row
+       within 8,350 um², and a wider engine would have taken rev B, at
+       55.01%, out of its band.
+     - medium
+     - The engine's repair after the tree also takes the delay cells
+       ``HB1xp67`` to ``HB4xp67``, about twice a ``BUFx2``'s delay per unit
+       of area. Rev B stands at its least height, so its routed area at 55%
+       sets the engine's width, and rev A's height follows at that width.
+     - ``make check-utilization``, runs r162 to r165 and the clean run

@@ -11,11 +11,12 @@ edge, all of it from the engine. The numbers below come from
 (from its synthesized area before the first route) and writes the Tcl that
 places macros and pins by querying the design.
 
-.. figure:: ../runs/pictures/gunwale_nmt_base_route.png
+.. figure:: ../runs/pictures/gunwale_nmt_base_gds.png
    :width: 100%
 
-   The routed top (rev A): banks above the south band, the engine along the
-   north edge beside the link column, the spine between them.
+   The routed tile (rev A), drawn from its merged GDS: banks above the south
+   band, the engine along the north edge beside the link column, the spine
+   between them.
 
 Outline sizing
 --------------
