@@ -19,20 +19,20 @@ Revisions
      - Rev A (``base``)
      - Rev B (``revb``)
    * - Tile outline (um)
-     - 315.36 x 197.91
-     - 315.36 x 194.13
+     - 315.36 x 196.83
+     - 315.36 x 193.32
    * - ``nmt_bank`` outline (um), four at y = 3.24
      - 75.60 x 116.10
      - the same layout
    * - ``nmt_msg_engine`` outline (um), at (17.28, 157.44)
-     - 205.2 x 40.23
-     - 205.2 x 36.45
+     - 204.336 x 39.15
+     - 204.336 x 35.64
    * - North edge
-     - y = 197.91 um
-     - y = 194.13 um, 3.78 um lower
+     - y = 196.83 um
+     - y = 193.32 um, 3.51 um lower
 
 The south edge stays at y = 0 and the west edge at x = 0 in both revisions.
-The outlines are those of releases 2.0 and 2.0.1, and the derivation of every outline is in
+The derivation of every outline is in
 Floorplan, Outline sizing.
 
 Every figure below comes from release 2.0.1's layouts, in the clean ``make
@@ -138,7 +138,7 @@ Top level
      - ``link_*``
      - 520
      - M4 and M6
-     - y = 157.74 to 187.714
+     - y = 157.74 to 186.689
      - from ``link_req_in_credit`` to ``link_rsp_out_valid``, the even places
        of the sorted list on M4 and the odd places on M6
    * - north
@@ -206,8 +206,8 @@ The north pins are 0.032 um wide and 0.24 um deep, so they reach down to the
 engine's north edge. The other pins have the least size of their layer.
 
 The west and south pins are identical in both revisions and lie below
-y = 188.014 um, clear of the northmost 5% of rev A. The north pins keep their
-x positions and order and move down with the edge by 3.78 um in rev B. The
+y = 186.989 um, clear of the northmost 5% of rev A. The north pins keep their
+x positions and order and move down with the edge by 3.51 um in rev B. The
 rev B pin comparison (``make check-revb_pins``) holds the two revisions to these
 rules on the routed tops, from their DEF and their LEF abstracts, and shows
 that both tops place the same bank GDS at the same coordinates. It passed in the
@@ -245,7 +245,7 @@ positions hold for both revisions.
      - west
      - ``link_*``
      - M4 and M6
-     - y = 0.3 to 30.274 (157.74 to 187.714 in the tile)
+     - y = 0.3 to 29.249 (157.74 to 186.689 in the tile)
      - as at the top
    * - ``nmt_msg_engine``
      - south
@@ -263,7 +263,7 @@ positions hold for both revisions.
      - south
      - every other port
      - M5
-     - x = 16.2 to 204.66
+     - x = 16.2 to 203.796
      - chosen by the pin placer
 
 No engine pin is placed under the top's M5 strap pairs, which run up to the

@@ -666,8 +666,8 @@ free.
    * - top
      - west
      - M4 and M6 in turn
-     - router links from y = 157.74 to 187.714 um, 0.3 um above the engine's
-       south edge and 0.3 um below the northmost 5% of rev A (188.0145 um)
+     - router links from y = 157.74 to 186.689 um, 0.3 um above the engine's
+       south edge and 0.3 um below the northmost 5% of rev A (186.9885 um)
    * - top
      - north
      - M7

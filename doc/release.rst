@@ -20,14 +20,14 @@ Revisions and views
      - Tile (um)
    * - Rev A
      - ``base``
-     - ``base``, 205.2 x 40.23 um
+     - ``base``, 204.336 x 39.15 um
      - ``base``, 75.60 x 116.10 um, four instances
-     - 315.36 x 197.91
+     - 315.36 x 196.83
    * - Rev B
      - ``revb``
-     - ``revb``, 205.2 x 36.45 um
+     - ``revb``, 204.336 x 35.64 um
      - the same layout as rev A
-     - 315.36 x 194.13
+     - 315.36 x 193.32
 
 ``make handoff`` writes the views of each of the five layouts into a folder of
 its own under ``build/handoff/`` and checks each set against its routed layout.
