@@ -35,8 +35,8 @@ The south edge stays at y = 0 and the west edge at x = 0 in both revisions.
 The derivation of every outline is in
 Floorplan, Outline sizing.
 
-Every figure below comes from release 2.0.1's layouts, in the clean ``make
-signoff`` run r157 to r161 and its drop runs.
+Every figure below comes from release 2.0.1's layouts, in its release run r172
+to r176 and the drop runs beside it.
 
 Views
 -----
@@ -211,7 +211,7 @@ x positions and order and move down with the edge by 3.51 um in rev B. The
 rev B pin comparison (``make check-revb_pins``) holds the two revisions to these
 rules on the routed tops, from their DEF and their LEF abstracts, and shows
 that both tops place the same bank GDS at the same coordinates. It passed in the
-clean run (r160, r161): 520 west, 293 south and no east pins in place, 390
+release run (r175, r176): 520 west, 293 south and no east pins in place, 390
 north pins in order.
 
 Partitions
@@ -292,40 +292,40 @@ listed only for reference.
      - Skew at the registers, SS (ps)
      - Run
    * - ``gunwale_nmt`` rev A, ``clk_core``
-     - 382.9
-     - 227.5
-     - 37.1
-     - r160
+     - 417.1
+     - 233.4
+     - 38.0
+     - r175
    * - ``gunwale_nmt`` rev A, ``clk_fabric``
-     - 142.2
-     - 92.7
+     - 142.5
+     - 92.1
      -
-     - r160
+     - r175
    * - ``gunwale_nmt`` rev B, ``clk_core``
-     - 394.6
-     - 232.5
-     - 30.8
-     - r161
+     - 368.4
+     - 220.2
+     - 18.6
+     - r176
    * - ``gunwale_nmt`` rev B, ``clk_fabric``
-     - 156.3
-     - 97.9
+     - 144.4
+     - 93.9
      -
-     - r161
+     - r176
    * - ``nmt_bank``, ``clk_core``
      - 186.3
      - 109.6
      - 28.7
-     - r157
+     - r172
    * - ``nmt_msg_engine`` rev A, ``clk_core``
-     - 225.7
-     - 129.7
-     - 32.3
-     - r158
+     - 185.5
+     - 108.8
+     - 49.7
+     - r173
    * - ``nmt_msg_engine`` rev B, ``clk_core``
-     - 198.3
-     - 117.5
-     - 43.0
-     - r159
+     - 210.9
+     - 124.3
+     - 42.9
+     - r174
 
 The arrivals and skews are sign-off's figures. At each top, the arrivals agree
 within 0.1 ps with the means over the top's own registers that the flat timing
@@ -336,7 +336,7 @@ The block was closed with a setup uncertainty of 27 ps on ``clk_core`` and
 The clocks at the pins must stay within them.
 
 The figures are in functional mode. Sign-off's skew at the top's port
-registers is 11.7 ps in rev A and 15.6 ps in rev B.
+registers is 19.4 ps in rev A and 9.3 ps in rev B.
 
 Port budgets
 ------------
@@ -520,27 +520,27 @@ the drop runs that ``make signoff`` makes beside the whole runs.
      - Run
    * - ``gunwale_nmt`` rev A
      - 2.0%
-     - 1.61% (10.1 mV)
-     - beside r160
+     - 1.83% (11.5 mV)
+     - beside r175
    * - ``gunwale_nmt`` rev B
      - 2.0%
-     - 1.92% (12.1 mV)
-     - beside r161
+     - 1.94% (12.2 mV)
+     - beside r176
    * - ``nmt_bank``
      - 1.0%
      - 0.39% (2.4 mV)
-     - beside r157
+     - beside r172
    * - ``nmt_msg_engine`` rev A
      - 1.0%
-     - 0.59% (3.7 mV)
-     - beside r158
+     - 0.54% (3.4 mV)
+     - beside r173
    * - ``nmt_msg_engine`` rev B
      - 1.0%
-     - 0.61% (3.9 mV)
-     - beside r159
+     - 0.57% (3.6 mV)
+     - beside r174
 
-The drop through the top into the engine, the worst path, is 2.20% in rev A and
-2.53% in rev B (``make check-ir_share``), within the 3%.
+The drop through the top into the engine, the worst path, is 2.37% in rev A and
+2.51% in rev B (``make check-ir_share``), within the 3%.
 
 Sign-off draws each partition's current at the point of each of its supply
 pins nearest its centre, so the top's figure is that of the grid around the

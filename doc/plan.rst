@@ -552,7 +552,7 @@ Outlines
 
 Each partition's core holds the level's routed cells and SRAMs at its
 utilization target, with a 0.54 um margin on each side. The routed area is the
-cell and macro area of a routed layout of the level (r116, r36 and r121), as
+cell and macro area of a routed layout of the level (r116 and r164), as
 ``flow/floorplan.toml`` records it. Before a first route the generator has only
 an estimate: the synthesized logic, 0.0729 um² more per flop for the scan swap,
 and 13% (bank) or 25% (engine) for buffers, sizing, the clock tree and hold
@@ -742,8 +742,8 @@ pitches and the rev B engine's M6 width were chosen for that: at M7 10.8 um,
 M8 21.0 um, M9 21.6 um and 0.16 um M6 straps in the rev B engine, the top
 dropped 3.25% and 6.61%.
 
-The figures below come from release 2.0.1's clean ``make signoff`` (whole runs
-r157 to r161, drop runs beside them) and the project's checks that followed,
+The figures below come from release 2.0.1's release run (whole runs r172 to
+r176, drop runs beside them) and the project's checks that followed,
 with release 2.0's in parentheses (r126 to r130). Power is sign-off's, over the
 sustained part of the workload run at TT (0.7 V). The drops come from the drop
 runs at SS and are shares of 0.63 V. All of them rest on the register files'
@@ -760,26 +760,26 @@ typical-only views, so they are estimates.
      - the SRAMs' Liberty
    * - Power of the sustained workload, ``nmt_bank``
      - 11.06 mW (11.06 mW), 3.69 of it in the four SRAMs
-     - r157 (r126)
+     - r172 (r126)
    * - Power of the sustained workload, ``nmt_msg_engine``
-     - 6.54 mW (rev A) and 6.08 mW (rev B) (6.03 and 6.12 mW)
-     - r158, r159 (r127, r128)
+     - 5.88 mW (rev A) and 5.75 mW (rev B) (6.03 and 6.12 mW)
+     - r173, r174 (r127, r128)
    * - Power of the sustained workload, the tile (every level)
-     - 59.11 mW (rev A) and 59.33 mW (rev B) (59.03 and 58.78 mW), against at most 78.6 mW
-     - r160, r161 (r129, r130)
+     - 58.71 mW (rev A) and 58.52 mW (rev B) (59.03 and 58.78 mW), against at most 78.6 mW
+     - r175, r176 (r129, r130)
    * - Idle power, standard cells (limit 15% of the workload's, and release
        1.3's figure in mW)
-     - 4.32 mW, 14.4% (rev A) and 4.11 mW, 13.6% (rev B) (4.18 mW, 14.0% and 14.1%)
+     - 4.11 mW, 13.9% (rev A) and 4.07 mW, 13.8% (rev B) (4.18 mW, 14.0% and 14.1%)
      - idle power check
    * - Static IR drop at SS, each SRAM at 2 mW more than its workload share,
        partitions (limit 1.0%)
-     - bank 0.39% (2.4 mV), engine 0.59% (rev A, 3.7 mV) and 0.61% (rev B,
-       3.9 mV)
-     - drop runs beside r157 to r159
+     - bank 0.39% (2.4 mV), engine 0.54% (rev A, 3.4 mV) and 0.57% (rev B,
+       3.6 mV)
+     - drop runs beside r172 to r174
    * - The same, top (limit 2.0%), and with the partition it feeds (limit 3%)
-     - 1.61% (rev A, 10.1 mV) and 1.92% (rev B, 12.1 mV), the top's own drop;
-       2.20% and 2.53% with the engine
-     - drop runs beside r160 and r161, IR share check
+     - 1.83% (rev A, 11.5 mV) and 1.94% (rev B, 12.2 mV), the top's own drop;
+       2.37% and 2.51% with the engine
+     - drop runs beside r175 and r176, IR share check
 
 Release 2.0 set three targets of its own beside every target of the
 specification, and release 2.0.1 keeps them: the tile's workload power at most
@@ -788,7 +788,7 @@ specification, and release 2.0.1 keeps them: the tile's workload power at most
 higher than release 1.3's as the idle check measures it (4.38 and 4.21 mW),
 since the rack budget is set at idle; and the forwarding loop at +15 ps or
 more of setup slack at sign-off (+53.1 ps in r126, on the same bank layout as
-r157).
+r172).
 
 Clocking
 --------
