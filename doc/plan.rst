@@ -607,8 +607,11 @@ SRAM, the channel above the pairs and the margins, 28.0 + 6.48 + 2 x 0.54 =
 at 55% gives the width, 7,028.7 / 34.56 + 1.08 = 204.46 um, so 204.336 um on the
 0.432 um step (the estimated area gave 205.2 um before the first route). Both
 revisions keep that width, and rev B's channel beside the SRAMs is 6.56 um.
-With the width kept from the estimate, rev B could not lose the height that its
-smaller hold repair freed and stood at 53.0% (r162).
+The engine's hold repair after the clock tree takes the delay cells
+``HB1xp67`` to ``HB4xp67`` as well as buffers, since they give about twice a
+``BUFx2``'s delay per unit of area. With the width kept from the estimate, rev B
+could not lose the height that this smaller repair freed and stood at 53.0%
+(r162).
 
 The tile's height is the stack of the south band, a bank, the spine and the
 engine, rounded up to a row of the top: 3.24 + 116.10 + 38.10 + 39.15 =
