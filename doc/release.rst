@@ -64,7 +64,7 @@ Release 2.0.1
 -------------
 
 Release 2.0.1 mends two design faults and two analyses of release 2.0. It is
-commit ``78bee6e``, which also gives its layouts and figures. The bank's RTL
+commit ``392b09e``, which also gives its layouts and figures. The bank's RTL
 and layout are unchanged (its routed DEF is byte for byte release 2.0's); the
 engine and the top are laid out again at both revisions. The views to tape out
 are those of ``make handoff`` on that commit.
@@ -89,34 +89,40 @@ Changes since 2.0
   supply pins a net) and the rev B engine's M6 straps are 0.288 um, so that
   every share holds. The north pins keep clear of the denser M7 pairs.
 - The flat timing check judges hold at SS as well as at FF.
+- The engine's hold repair after the clock tree also takes the delay cells
+  ``HB1xp67`` to ``HB4xp67``, and the engine's width follows rev B's routed
+  area at its least height. The engine is 204.336 um wide (205.2 um), 39.15 um
+  tall in rev A (40.23 um) and 35.64 um in rev B (36.45 um), and the tile
+  315.36 x 196.83 um in rev A and 315.36 x 193.32 um in rev B, a strip of
+  3.51 um (3.78 um). The rev A engine's utilization is 49.75% (50.94% in the
+  first layout of 2.0.1).
 
 Status at 2.0.1
 ~~~~~~~~~~~~~~~
 
-One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
-``78bee6e``, with no ``build/``, gave SIGNOFF PASS at ``nmt_bank``,
+One ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``392b09e``, with no ``build/``, gave SIGNOFF PASS at ``nmt_bank``,
 ``nmt_msg_engine`` rev A and rev B and ``gunwale_nmt`` rev A and rev B, with
-``levels`` and the power goal at the tops, and every drop run passed (runs r157
-to r161, run record "release 2.0.1"). ``make handoff`` in the same clone built and
-checked the views of all five layouts. Every project check passed except the
-utilization of the rev A engine, 50.94% against the band of 49.5% to 50.5%,
-which stands in ``signoff/pending``. No release run (``--release``, which
-judges ``record``) has been made on this commit. Release 2.0.1 is therefore
-**not signed off**. The tile draws 59.11 mW (rev A) and 59.33 mW (rev B) over
-the workload, against at most 78.6 mW; the idle standard-cell power is 4.32 mW
-(14.4%) and 4.11 mW (13.6%), within 4.38 and 4.21 mW; the forwarding loop keeps
-+53.1 ps. The static drop at SS with every SRAM at 2 mW more than its workload
-share is 1.61% and 1.92% at the tops and 2.20% and 2.53% through the top into
-the engine.
+``lock`` and ``record`` judged at each and ``levels`` and the power goal at the
+tops, and nothing open (runs r172 to r176, run record "release 2.0.1 signed
+off"). Every drop run and every one of the project's checks passed, and
+``signoff/pending`` is empty. The recording run before it, on ``a435467``,
+which has the same layout inputs, gave the same verdicts (r167 to r171), and
+``make handoff`` in its clone built and checked the views of all five layouts.
+Release 2.0.1 is signed off. The tile draws 58.71 mW (rev A) and 58.52 mW
+(rev B) over the workload, against at most 78.6 mW; the idle standard-cell power
+is 4.11 mW (13.9%) and 4.07 mW (13.8%), within 4.38 and 4.21 mW; the forwarding
+loop keeps +53.1 ps. The static drop at SS with every SRAM at 2 mW more than
+its workload share is 1.83% and 1.94% at the tops and 2.37% and 2.51% through
+the top into the engine.
 
 Known limits at 2.0.1
 ~~~~~~~~~~~~~~~~~~~~~
 
-The rev A engine's utilization is 50.94%, outside its band; hold repair adds
-4,662 buffers to it and the outline cannot grow a row within 8,350 um2. The rev
-B top's drop is 1.92% of its 2.0% share, and the least hold margin is +6.1 ps
-in the rev B engine (shift mode). The limits of 2.0 (surviving mutants,
-typical-only register file views, no bump map) stand.
+The rev B top's drop is 1.94% of its 2.0% share. The least hold margin is
++8.2 ps, in the bank. The rev B engine's global route keeps about 5,100 tracks
+of overflow at its least height, which the detailed route clears. The limits of
+2.0 (surviving mutants, typical-only register file views, no bump map) stand.
 
 Release 2.0
 -----------

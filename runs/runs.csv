@@ -173,3 +173,13 @@ r165,nmt_msg_engine-base,6_final,22.1,0.0,9.2,690,0,2445.1,49.8,-,-,r24_release_
 r165,nmt_msg_engine-revb,6_final,39.4,0.0,8.7,5037,0,2447.2,54.8,-,-,r24_release_2_0_1_engine.rst
 r166,gunwale_nmt-base,6_final,11.2,0.0,8.8,245,0,-,-,-,-,r24_release_2_0_1_engine.rst
 r166,gunwale_nmt-revb,6_final,56.1,0.0,9.8,0,0,-,-,-,-,r24_release_2_0_1_engine.rst
+r167,nmt_bank-base,signoff,34.6,0.0,8.2,-,0,3353.9,52.7,18356,-,r25_release_2_0_1_signed_off.rst
+r168,nmt_msg_engine-base,signoff,22.1,0.0,9.2,-,0,2407.6,49.7,16907,-,r25_release_2_0_1_signed_off.rst
+r169,nmt_msg_engine-revb,signoff,39.4,0.0,8.7,-,0,2411.9,54.8,17139,-,r25_release_2_0_1_signed_off.rst
+r170,gunwale_nmt-base,signoff,11.2,0.0,8.8,-,0,2704.2,-,17575,-,r25_release_2_0_1_signed_off.rst
+r171,gunwale_nmt-revb,signoff,56.1,0.0,9.8,-,0,2651.3,-,17456,-,r25_release_2_0_1_signed_off.rst
+r172,nmt_bank-base,signoff,34.6,0.0,8.2,-,0,3353.9,52.7,18356,-,r25_release_2_0_1_signed_off.rst
+r173,nmt_msg_engine-base,signoff,22.1,0.0,9.2,-,0,2407.6,49.7,16907,-,r25_release_2_0_1_signed_off.rst
+r174,nmt_msg_engine-revb,signoff,39.4,0.0,8.7,-,0,2411.9,54.8,17139,-,r25_release_2_0_1_signed_off.rst
+r175,gunwale_nmt-base,signoff,11.2,0.0,8.8,-,0,2704.2,-,17575,-,r25_release_2_0_1_signed_off.rst
+r176,gunwale_nmt-revb,signoff,56.1,0.0,9.8,-,0,2651.3,-,17456,-,r25_release_2_0_1_signed_off.rst
